@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES = 4
+NUM_CORES = 8
 PYTHON = python3
 OPENROAD = openroad -no_init -threads $(NUM_CORES)
 
@@ -14,7 +14,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: help
 help:
 	@echo "Blocks: $(BLOCKS)"
-	@echo "Each block has BLOCK-synth, BLOCK-floorplan, BLOCK-place, BLOCK-modes,"
+	@echo "Each block has BLOCK-synth, BLOCK-floorplan, BLOCK-place, BLOCK-cts, BLOCK-grt,"
+	@echo "BLOCK-route, BLOCK-final (GDS), BLOCK-modes,"
 	@echo "BLOCK-report, BLOCK-image, BLOCK-clean and BLOCK-orfs ORFS_TARGET=..."
 	@echo "Other targets: $(EXTRA_TARGETS)"
 
@@ -32,7 +33,12 @@ $(1)_LOGS = $$($(1)_WORK)/logs/asap7/$(1)/base
 $(1)_REPORTS = $$($(1)_WORK)/reports/asap7/$(1)/base
 $(1)_ORFS = $$(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$$($(1)_WORK) $$($(1)_ORFS_ARGS)
 $(1)_SYNTH_INPUTS = flow/$(1)/config.mk flow/lib/synth.tcl
-$(1)_LAYOUT_INPUTS = $$(wildcard flow/$(1)/*.tcl flow/lib/*.tcl constraints/$(1)_*.sdc)
+$(1)_CLOSURE_SCRIPTS = $$(wildcard flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/lib/clock.tcl flow/lib/post_cts.tcl flow/lib/route.tcl)
+$(1)_REPORT_SCRIPTS = $$(wildcard flow/$(1)/image.tcl flow/$(1)/bumps.tcl flow/$(1)/slice_views.tcl \
+  flow/lib/save_image.tcl flow/lib/check_mode.tcl)
+$(1)_LAYOUT_INPUTS = $$(filter-out $$($(1)_CLOSURE_SCRIPTS) $$($(1)_REPORT_SCRIPTS),$$(wildcard flow/$(1)/*.tcl flow/lib/*.tcl)) \
+  $$(wildcard constraints/$(1)_*.sdc)
+$(1)_CLOSURE_INPUTS = flow/$(1)/closure.mk $$($(1)_CLOSURE_SCRIPTS)
 $(1)_CHECK_LOGS = $$(PYTHON) flow/lib/check_logs.py $$($(1)_LOGS)
 
 $$($(1)_WORK)/synth.stamp: $$($(1)_SYNTH_INPUTS)
@@ -41,12 +47,17 @@ $$($(1)_WORK)/synth.stamp: $$($(1)_SYNTH_INPUTS)
 	touch $$@
 
 $$($(1)_WORK)/layout.stamp: $$($(1)_LAYOUT_INPUTS) $$($(1)_WORK)/synth.stamp
-	$$($(1)_ORFS) clean_floorplan clean_place
+	$$($(1)_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
+	touch $$@
+
+$$($(1)_WORK)/closure.stamp: $$($(1)_CLOSURE_INPUTS) $$($(1)_WORK)/layout.stamp
+	$$($(1)_ORFS) clean_cts clean_route clean_finish
 	touch $$@
 
 $(1)_MODES ?= func shift
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-modes $(1)-report $(1)-image $(1)-clean $(1)-orfs
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
+.PHONY: $(1)-modes $(1)-report $(1)-image $(1)-clean $(1)-orfs
 $(1)-synth: $$($(1)_WORK)/synth.stamp
 	$$($(1)_ORFS) synth
 	$$($(1)_CHECK_LOGS)
@@ -57,6 +68,24 @@ $(1)-floorplan: $$($(1)_WORK)/synth.stamp $$($(1)_WORK)/layout.stamp
 
 $(1)-place: $$($(1)_WORK)/synth.stamp $$($(1)_WORK)/layout.stamp
 	$$($(1)_ORFS) place
+	$$($(1)_CHECK_LOGS)
+
+$(1)_CLOSURE_STAMPS = $$($(1)_WORK)/synth.stamp $$($(1)_WORK)/layout.stamp $$($(1)_WORK)/closure.stamp
+
+$(1)-cts: $$($(1)_CLOSURE_STAMPS)
+	$$($(1)_ORFS) cts
+	$$($(1)_CHECK_LOGS)
+
+$(1)-grt: $$($(1)_CLOSURE_STAMPS)
+	$$($(1)_ORFS) grt
+	$$($(1)_CHECK_LOGS)
+
+$(1)-route: $$($(1)_CLOSURE_STAMPS)
+	$$($(1)_ORFS) route
+	$$($(1)_CHECK_LOGS)
+
+$(1)-final: $$($(1)_CLOSURE_STAMPS)
+	$$($(1)_ORFS) finish
 	$$($(1)_CHECK_LOGS)
 
 $(1)-report: $(1)-place
@@ -124,3 +153,33 @@ fourstate:
 	bash tests/fourstate/run.sh --selftest
 
 EXTRA_TARGETS += test model-test bench-slice bench-engine early-slice early-engine fourstate
+
+include tests/scan/rules.mk
+
+# full sign-off
+# Both levels from the committed files to GDS, the slice's views renewed from
+# its final database before the engine is built, then the sign-off command at
+# each level and the project's own checks. Every step runs, and the target
+# fails at the end if any of them failed.
+SIGNOFF_CHECKS = flat-timing scan-sim-slice scan-sim-engine vt-share idle-power check-floorplan fourstate
+
+.PHONY: signoff signoff-layout scan-sim-slice scan-sim-engine
+signoff-layout:
+	$(MAKE) pqe_slice-final
+	$(MAKE) pqe_slice-views
+	$(MAKE) pqe_engine-final
+
+signoff: signoff-layout
+	@status=0; \
+	$(SIGNOFF) signoff/pqe_slice.toml --out build/signoff/pqe_slice || status=1; \
+	$(SIGNOFF) signoff/pqe_engine.toml --out build/signoff/pqe_engine || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
+	exit $$status
+
+scan-sim-slice:
+	$(MAKE) scan-sim BLOCK=pqe_slice
+
+scan-sim-engine:
+	$(MAKE) scan-sim BLOCK=pqe_engine
+
+EXTRA_TARGETS += signoff signoff-layout

@@ -257,8 +257,11 @@ module pqe_engine
     logic lookup_rsp_valid_row;
     logic [15:0] lookup_rsp_parent_row;
 
+    // The row registers take the crossbar's gated clock, which has the
+    // trunk's enable, so that the spine's tree balances them with the
+    // spine's own registers rather than the slice trunk.
     pqe_row_register u_row (
-      .clock(trunk_clock),
+      .clock(crossbar_clock),
       .core_reset_n(core_reset_n),
       .slice_reset_n(slice_reset_n),
       .spine_ctrl_valid(ctrl_valid[s]),

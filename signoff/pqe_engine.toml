@@ -1,4 +1,4 @@
-include = "signoff/pqe_engine.limits.toml"
+include = ["signoff/pqe_engine.limits.toml", "signoff/pqe_engine_power.toml"]
 design = "designs/pqe_engine.json"
 
 [files]

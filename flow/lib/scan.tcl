@@ -255,10 +255,18 @@ namespace eval ::scan {
     }
     set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]]
 
+    # SCAN_CHAIN_ORDER names the chain that takes each successive segment of
+    # the serpentine, so that a chain can start next to the block it enters
+    set order [expr { [info exists ::env(SCAN_CHAIN_ORDER)] ? $::env(SCAN_CHAIN_ORDER) : [lsearch -all [lrepeat $chains x] x] }]
+    if { [lsort -integer $order] ne [lsearch -all [lrepeat $chains x] x] } {
+      utl::error FLW 923 "SCAN_CHAIN_ORDER ($order) is not an order of chains 0 to [expr { $chains - 1 }]"
+    }
+
     set lengths {}
     for { set chain 0 } { $chain < $chains } { incr chain } {
-      set first [expr { $chain * $count / $chains }]
-      set last [expr { ($chain + 1) * $count / $chains - 1 }]
+      set position [lsearch $order $chain]
+      set first [expr { $position * $count / $chains }]
+      set last [expr { ($position + 1) * $count / $chains - 1 }]
       set previous [port_net "$::env(SCAN_IN)\[$chain\]"]
       for { set i $first } { $i <= $last } { incr i } {
         set inst [lindex $flops $i 3]

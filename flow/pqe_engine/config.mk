@@ -4,7 +4,8 @@ export PLATFORM = asap7
 
 ENGINE_DIR = flow/pqe_engine
 FLOW_LIB = flow/lib
-SLICE_VIEWS ?= build/pqe_slice/views
+SLICE_VIEW_DIR ?= build/pqe_slice/views
+SLICE_GDS ?= build/pqe_slice/results/asap7/pqe_slice/base/6_final.gds
 
 # sources
 # pqe_slice comes in as a black box from the ports of its Liberty model
@@ -14,16 +15,17 @@ ENGINE_MODULES = pqe_pkg pqe_engine pqe_crossbar pqe_query_control \
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(foreach module,$(ENGINE_MODULES),rtl/$(module).sv)
 export SDC_FILE = constraints/pqe_engine_func.sdc
+export SLICE_VIEW_DIR
 
 # slices
-export ADDITIONAL_LEFS = $(SLICE_VIEWS)/pqe_slice.lef
-export ADDITIONAL_LIBS = $(SLICE_VIEWS)/pqe_slice_slow.lib
+export ADDITIONAL_LEFS = $(SLICE_VIEW_DIR)/pqe_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEW_DIR)/pqe_slice_slow.lib
 
 # corners
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/pqe_slice_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/pqe_slice_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEW_DIR)/pqe_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEW_DIR)/pqe_slice_fast.lib
 
 # synthesis
 export SYNTH_SCRIPT = $(FLOW_LIB)/synth.tcl
@@ -45,9 +47,20 @@ export POST_PDN_TCL = $(FLOW_LIB)/post_pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
 # scan
-# each chain runs through spine flops into a slice chain, which the shared
-# stitcher does not follow, so the engine gets no chains yet
-export SCAN_CHAINS = 0
+# Chain 2s+k runs through a sixteenth of the spine's flops into chain k of
+# slice s. The serpentine runs up the spine, and each row's four chains take
+# the segments beside that row, so that a chain enters its slice nearby.
+export SCAN_CHAINS = 16
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_CELL_MAP = DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_ \
+  DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_ DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_
+export SCAN_SKIP_CELLS = ICG*
+export SCAN_BAND_HEIGHT = 10.8
+export SCAN_THROUGH_BLOCKS = 1
+export SCAN_CHAIN_ORDER = 0 1 8 9 2 3 10 11 4 5 12 13 6 7 14 15
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/post_floorplan.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
@@ -58,3 +71,6 @@ export POST_RESIZE_TCL = $(FLOW_LIB)/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(ENGINE_DIR)/band.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/post_detail_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, routing and finishing
+include $(ENGINE_DIR)/closure.mk

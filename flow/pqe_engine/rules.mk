@@ -48,3 +48,13 @@ pqe_engine-density: pqe_engine-place
 	test -s runs/pqe_engine_density.png
 
 EXTRA_TARGETS += pqe_engine-density
+
+# supply feed points for the sign-off IR analysis, from the engine's grid
+.PHONY: pqe_engine-bumps
+pqe_engine-bumps: pqe_engine-floorplan
+	$(pqe_engine_ORFS) run RUN_SCRIPT=flow/pqe_engine/bumps.tcl RUN_LOG_NAME_STEM=bumps \
+	  LOG_DIR=$(pqe_engine_WORK)/bumps BUMPS_ODB=$(pqe_engine_RESULTS)/2_floorplan.odb \
+	  BUMPS_FILE=signoff/pqe_engine_power.toml
+	$(PYTHON) flow/lib/check_logs.py $(pqe_engine_WORK)/bumps
+
+EXTRA_TARGETS += pqe_engine-bumps

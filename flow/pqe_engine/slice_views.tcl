@@ -34,6 +34,11 @@ if {[file exists $stem.spef]} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name pqe_slice_$corner -cell_name pqe_slice $views/pqe_slice_$corner.lib
 
+# the slice's insertion delay, which the engine's tree allows for
+set channel [open $views/pqe_slice_$corner.latency w]
+puts $channel [format %.1f [mean_clock_arrival core_clk]]
+close $channel
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/pqe_slice.lef
 }

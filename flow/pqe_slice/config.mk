@@ -67,3 +67,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/post_detail_place.tcl
+
+# clock tree, routing and finishing
+include $(SLICE_DIR)/closure.mk

@@ -1,0 +1,198 @@
+namespace eval ::clock_tree {
+  variable detached {}
+  variable held {}
+  variable gates {}
+  variable hold_count 0
+
+  # The tree builder was seen to leave one clock gate's clock pin
+  # unconnected. The gates are noted before the tree is built, and a gate
+  # found without a clock afterwards joins the net of the nearest gate that
+  # came from the same root, since the tree balances the gates among
+  # themselves.
+  proc note_gates { } {
+    variable gates
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [string match ICG* [[$inst getMaster] getName]] } {
+        set net [[$inst findITerm CLK] getNet]
+        if { $net ne "NULL" } {
+          lappend gates [list [$inst findITerm CLK] [$net getName]]
+        }
+      }
+    }
+  }
+
+  proc reconnect_gates { } {
+    variable gates
+    foreach entry $gates {
+      lassign $entry iterm root
+      if { [$iterm getNet] ne "NULL" } {
+        continue
+      }
+      lassign [centre $iterm] x y
+      set best ""
+      set best_distance 0
+      foreach other $gates {
+        lassign $other sibling sibling_root
+        if { $sibling_root ne $root || [$sibling getNet] eq "NULL" } {
+          continue
+        }
+        lassign [centre $sibling] sx sy
+        set distance [expr { abs($sx - $x) + abs($sy - $y) }]
+        if { $best eq "" || $distance < $best_distance } {
+          set best [$sibling getNet]
+          set best_gate [$sibling getInst]
+          set best_distance $distance
+        }
+      }
+      if { $best eq "" } {
+        utl::error FLW 945 "[[$iterm getInst] getName]/CLK lost its clock and no other gate of $root is left"
+      }
+      $iterm connect $best
+      utl::warn FLW 944 "[[$iterm getInst] getName]/CLK was left unconnected by the tree builder, now on [$best getName] beside [$best_gate getName]"
+    }
+    set gates {}
+  }
+
+  proc nearest_leaf { root x y } {
+    set leaves [leaf_drivers $root]
+    if { [llength $leaves] == 0 } {
+      utl::error FLW 941 "No leaf buffer below [$root getName] found."
+    }
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf driver net
+      lassign [centre $driver] bx by
+      set distance [expr { abs($bx - $x) + abs($by - $y) }]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    return $best
+  }
+
+  # A branch that is built by hand is cut from its root while the tree is
+  # built, so that the tree builder neither buffers it again nor counts its
+  # sinks, and joined again afterwards.
+  proc hold_back { iterm } {
+    variable held
+    lappend held [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+
+  proc restore_held { } {
+    variable held
+    foreach entry $held {
+      lassign $entry iterm name
+      $iterm connect [[ord::get_db_block] findNet $name]
+      utl::info FLW 943 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joined to $name again."
+    }
+    set held {}
+  }
+
+  # The tree builder puts SRAM clock pins on a macro tree of their own, which
+  # it balances apart from the registers, so they are taken off the clock
+  # before the tree is built and hung on the register tree afterwards.
+  proc detach_macro_clocks { } {
+    variable detached
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { ![[$inst getMaster] isBlock] } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+          continue
+        }
+        lappend detached [list $iterm [$net getName]]
+        $iterm disconnect
+      }
+    }
+    utl::info FLW 940 "[llength $detached] macro clock pins taken off the clock net."
+  }
+
+  proc centre { iterm } {
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      set box [[$iterm getInst] getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    return [list $x $y]
+  }
+
+  # Leaf nets of the register tree below a root net, reached through tree
+  # buffers only, so that a pin behind a clock gate is never chosen.
+  proc leaf_drivers { root } {
+    set leaves {}
+    set pending [list $root]
+    while { [llength $pending] > 0 } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set driver ""
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        } elseif { [string match BUF* [$master getName]] } {
+          foreach output [[$iterm getInst] getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+              lappend pending [$output getNet]
+            }
+          }
+        } elseif { [$master isSequential] && ![string match ICG* [$master getName]] } {
+          incr sinks
+        }
+      }
+      if { $driver ne "" && $sinks > 0 } {
+        lappend leaves [list $driver $net]
+      }
+    }
+    return $leaves
+  }
+
+  proc attach_macro_clocks { } {
+    variable detached
+    if { [llength $detached] == 0 } {
+      return
+    }
+    foreach entry $detached {
+      lassign $entry iterm original
+      lassign [centre $iterm] x y
+      set best [nearest_leaf [[ord::get_db_block] findNet $original] $x $y]
+      $iterm connect $best
+      utl::info FLW 942 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+    }
+    set detached {}
+  }
+
+  # repair_timing can leave hold misses where a path ends at a partition's
+  # pin, whose hold time comes from its timing model. Each round puts one
+  # delay buffer in front of every endpoint that still misses hold at the
+  # fast corner.
+  proc mend_hold { cell margin rounds } {
+    for { set round 0 } { $round < $rounds } { incr round } {
+      set pins {}
+      foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1] {
+        if { [get_property $path slack] >= $margin } {
+          continue
+        }
+        lappend pins [get_property [get_property $path endpoint] full_name]
+      }
+      if { [llength $pins] == 0 } {
+        return
+      }
+      foreach pin [lsort -unique $pins] {
+        set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        set name hold_[incr ::clock_tree::hold_count]
+        insert_buffer -net $net -load_pins [list $pin] -buffer_cell $cell -buffer_name $name -net_name ${name}_net
+      }
+      estimate_parasitics -placement
+      utl::info FLW 946 "hold round $round: [llength [lsort -unique $pins]] endpoints given a delay buffer"
+    }
+  }
+}

@@ -1,0 +1,189 @@
+source [file join [file dirname [info script]] ../lib/clock.tcl]
+
+set_wire_rc -clock -layer M5
+
+namespace eval ::engine_clock {
+  variable buffer BUFx12f_ASAP7_75t_L
+  variable delay_buffer BUFx2_ASAP7_75t_R
+  variable trunk_gate ICGx5_ASAP7_75t_R
+
+  proc centre { iterm } {
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      utl::error FLW 950 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+    }
+    return [list $x $y]
+  }
+
+  proc pin_names { iterms } {
+    return [lmap iterm $iterms { expr { "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" } }]
+  }
+
+  # the gated trunk and the eight slice clock pins that it feeds
+  proc trunk { } {
+    set block [ord::get_db_block]
+    set gates [lmap inst [$block getInsts] {
+      expr { [string match u_trunk_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]] ? $inst : [continue] }
+    }]
+    if { [llength $gates] != 1 } {
+      utl::error FLW 951 "expected one trunk clock gate, found [llength $gates]"
+    }
+    set net [[[lindex $gates 0] findITerm GCLK] getNet]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { ![[[$iterm getInst] getMaster] isBlock] } {
+        utl::error FLW 952 "the trunk feeds [[$iterm getInst] getName], which is not a slice"
+      }
+      lappend pins $iterm
+    }
+    if { [llength $pins] != 8 } {
+      utl::error FLW 953 "the trunk feeds [llength $pins] slice clock pins, not 8"
+    }
+    return [list [lindex $gates 0] $net $pins]
+  }
+
+  # insert_buffer appends a number to the names that it is given
+  proc insert { net loads x y name } {
+    variable buffer
+    set inst [sta::sta_to_db_inst [insert_buffer -net [$net getName] -load_pins [pin_names $loads] \
+      -buffer_cell $buffer -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name ${name}_net]]
+    if { $inst eq "NULL" || $inst eq "" } {
+      utl::error FLW 954 "trunk buffer $name was not inserted"
+    }
+    return $inst
+  }
+
+  proc output_net { inst } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        return [$iterm getNet]
+      }
+    }
+  }
+
+  # The slice clock pins sit at one place on each slice's spine edge, and the
+  # right column is mirrored, so a row's two pins are symmetric about the
+  # spine's centre line. The trunk runs up that line as a binary tree: one
+  # buffer at the centre of the four rows, one at the centre of each pair of
+  # rows and one at each row, which feeds the row's two slices. Every branch
+  # of one level has the same length, so every pin is reached at one latency.
+  proc build_trunk { } {
+    lassign [trunk] gate net pins
+    set rows {}
+    set xs {}
+    foreach iterm $pins {
+      lassign [centre $iterm] x y
+      lappend xs $x
+      dict lappend rows $y $iterm
+    }
+    if { [dict size $rows] != 4 } {
+      utl::error FLW 955 "slice clock pins stand on [dict size $rows] rows, not 4"
+    }
+    set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+    set ys [lsort -integer [dict keys $rows]]
+    set middle [expr { ([lindex $ys 0] + [lindex $ys 3]) / 2 }]
+
+    set root [insert $net $pins $x $middle trunk_root]
+    set pairs {}
+    foreach { lower upper } $ys half { 0 1 } {
+      set loads [concat [dict get $rows $lower] [dict get $rows $upper]]
+      lappend pairs [insert [output_net $root] $loads $x [expr { ($lower + $upper) / 2 }] trunk_pair_$half]
+    }
+
+    foreach y $ys row { 0 1 2 3 } {
+      set pair [lindex $pairs [expr { $row / 2 }]]
+      insert [output_net $pair] [dict get $rows $y] $x $y trunk_row_$row
+    }
+    utl::info FLW 956 "slice trunk built from [$gate getName] on x = [ord::dbu_to_microns $x] um"
+
+    # The RTL's gate is the smallest, and here it drives the whole trunk.
+    variable trunk_gate
+    $gate swapMaster [[ord::get_db] findMaster $trunk_gate]
+
+    # The trunk gate is cut from the clock while the tree is built, so that
+    # the tree builder neither balances it as a sink nor touches the trunk,
+    # and it hangs on the clock port itself afterwards.
+    ::clock_tree::hold_back [$gate findITerm CLK]
+  }
+
+  # mean arrival at the slow corner of a list of clock pins, in ps
+  proc mean_arrival { pins } {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if { ![dict exists $arrivals core_clk slow] } {
+        continue
+      }
+      set total [expr { $total + [sta::time_sta_ui [dict get $arrivals core_clk slow]] }]
+      incr count
+    }
+    if { $count == 0 } {
+      utl::error FLW 962 "no core_clk arrival at the pins measured"
+    }
+    return [expr { $total / $count }]
+  }
+
+  proc delay_before { net loads name } {
+    variable delay_buffer
+    set driver [lindex [lmap iterm [$net getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }] 0]
+    if { $driver eq "" } {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      lassign [list [$box xCenter] [expr { [$box yMax] + 2000 }]] x y
+    } else {
+      lassign [centre $driver] x y
+    }
+    insert_buffer -net [$net getName] -load_pins [pin_names $loads] -buffer_cell $delay_buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+    estimate_parasitics -placement
+  }
+}
+
+::engine_clock::build_trunk
+::clock_tree::note_gates
+
+# After the tree the spine's registers are delayed to meet the slices' own
+# registers, which the trunk reaches first and the slice tree after it. The
+# slice's insertion delay comes from its timing view's record.
+proc ::clock_tree::after_tree { } {
+  set file [file join $::env(SLICE_VIEW_DIR) pqe_slice_slow.latency]
+  if { ![file exists $file] } {
+    utl::error FLW 957 "$file with the slice's insertion delay is missing"
+  }
+  set channel [open $file]
+  set slice_latency [string trim [read $channel]]
+  close $channel
+  set block [ord::get_db_block]
+
+  set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == pqe_slice" *] -filter "name == core_clk"]
+  set target [expr { [::engine_clock::mean_arrival $slice_pins] + $slice_latency }]
+
+  # the spine's registers, clock gates left out
+  set spine_pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if { ![string match ICG* $cell] && $cell ne "pqe_slice" } {
+      lappend spine_pins $pin
+    }
+  }
+  set root [$block findNet core_clk]
+  for { set step 0 } { 1 } { incr step } {
+    set gap [expr { $target - [::engine_clock::mean_arrival $spine_pins] }]
+    utl::info FLW 958 [format "spine registers %.1f ps before the slices' registers" $gap]
+    if { $gap < 10.0 } {
+      break
+    }
+    if { $step == 40 } {
+      utl::error FLW 959 [format "the spine's clock is still %.1f ps ahead after 40 buffers" $gap]
+    }
+    set loads [lmap iterm [$root getITerms] {
+      expr { [$iterm isInputSignal] && ![string match u_trunk_gate* [[$iterm getInst] getName]] ? $iterm : [continue] }
+    }]
+    ::engine_clock::delay_before $root $loads spine_delay_$step
+  }
+}

@@ -1,0 +1,13 @@
+# clock tree
+# The slice trunk is built by hand before the tree, and the constraints are
+# read again once the tree is built, so the flow's own repair after the tree
+# is skipped in favour of the hook's.
+export PRE_CTS_TCL = $(ENGINE_DIR)/clock.tcl
+export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
+export CLOSURE_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# finishing
+export ADDITIONAL_GDS = $(SLICE_GDS)
