@@ -126,7 +126,7 @@ SIGNOFF = signoff run -j $(NUM_CORES)
 CI_GROUPS = lock,design,bench,coverage,mutants
 
 .PHONY: test model-test bench-slice bench-engine early-slice early-engine fourstate
-test: model-test bench-slice bench-engine ci-place check-floorplan-selftest flow-checks-selftest early-slice early-engine fourstate
+test: model-test bench-slice bench-engine ci-place check-floorplan-selftest flow-checks-selftest early-slice early-engine fourstate vt-share-selftest idle-power-selftest
 
 model-test:
 	$(PYTHON) -m pytest tests/model -q
@@ -183,3 +183,4 @@ scan-sim-engine:
 	$(MAKE) scan-sim BLOCK=pqe_engine
 
 EXTRA_TARGETS += signoff signoff-layout
+include tests/power/rules.mk
