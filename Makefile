@@ -120,6 +120,7 @@ $(1)-orfs:
 endef
 
 include $(sort $(wildcard flow/*/rules.mk))
+include tests/flat/rules.mk
 
 # checks of every landing
 SIGNOFF = signoff run -j $(NUM_CORES)
