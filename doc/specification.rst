@@ -380,8 +380,15 @@ Scan plan
 
 Each slice has two chains. The engine has 16 chains: chain ``2s+k`` starts
 with one sixteenth of the spine's flops and continues through chain ``k``
-of slice ``s``. Flops are swapped to scan flops and stitched by location
-after placement.
+of slice ``s``. Flops are swapped to scan flops after the floorplan and
+stitched by location after global placement, along a serpentine of 10.8 um
+bands. At the engine the serpentine runs up the spine, and the four chains
+of each slice row take the four segments beside that row, in the order
+0, 1, 8, 9, 2, 3, 10, 11, 4, 5, 12, 13, 6, 7, 14, 15, so that every chain
+enters its slice close by. The scan flops have only an inverted output, so a
+chain inverts at every flop. ``scan_out`` shows the last flop of a chain,
+which is read only in shift mode, so the functional constraints cut setup to
+it and keep its hold check.
 
 RTL files
 ---------
@@ -483,6 +490,9 @@ on the engine's tracks.
    * - engine core
      - 343.44 x 598.32 um
      - two slice columns, the spine, the strips and four slice rows over the band
+   * - engine die
+     - 347.76 x 602.64 um (0.2096 mm2)
+     - the core with a 2.16 um margin on every side
 
 Inside a slice, the macros stand in a band along the bottom edge in data-flow
 order: the two frontier FIFOs in one column at the fetch edge, the four
@@ -496,20 +506,61 @@ same place on every slice (y = 70.188 um).
 Slice area
 ~~~~~~~~~~
 
-The slice core follows from the placed slice of the depth-64 RTL: macros
-7,303.3 um2, standard cells 2,903.8 um2 and taps 80.1 um2 make 10,287 um2,
-and at 54% that is 19,050 um2. The core of 19,400 um2 gives 53.0%. The
-engine outline follows from the slice size.
+The RTL is frozen. Later changes need a reason from a report, a review or a
+failing test. The slice core follows from the placed slice of the frozen
+RTL: macros 7,303.3 um2, standard cells 2,903.8 um2 and taps 80.1 um2 make
+10,287 um2, and at 54% that is 19,050 um2. The core of 142.56 x 136.08 um
+(19,400 um2) gives 53.0%, and the slice die is 144.72 x 140.4 um.
+
+The engine outline follows from the slice die. A slice column is the slice
+width, 144.72 um, and a row pitch is the slice height plus the 4.32 um
+channel, 144.72 um, both on the 2.16 um grid. Across, the core holds two
+4.32 um strips, two slice columns, the 36.72 um spine and four 2.16 um
+halos: 343.44 um. Upward it holds the 21.6 um control band, a 2.16 um halo,
+three row pitches and one slice height: 598.32 um. With the 2.16 um margin
+the engine die is 347.76 x 602.64 um.
 
 Power grid
 ~~~~~~~~~~
 
 The slice has M1 and M2 rails and M5 straps, which cross the macros' M4
 supply stripes and are the slice's supply pins. The engine joins them from
-M6 and carries straps on M6 and M7 and the main mesh on M8 and M9, fed at
-bumps on a 50 um pitch for each rail. The static drop limit of 3% a rail is
+M6 and carries straps on M6 and M7 and the main mesh on M8 and M9 at a
+12.5 um pitch. Each rail is fed at bumps on a 50 um square pitch, the VDD
+bumps at (25 + 50i, 25 + 50j) um from the die's origin and the VSS bumps
+25 um to the right of them. A bump's pad is 16 um wide, and the sign-off IR
+analysis feeds the rail at every M9 strap of that rail under the pad, which
+gives 168 VDD and 144 VSS feed points. The static drop limit of 3% a rail is
 shared as 2% for the engine grid and 1% inside a slice, because the drops of
 the two levels add.
+
+Clock trees
+-----------
+
+Inside a slice the tree builder makes one tree for ``core_clk`` and its 122
+clock gates. The SRAM clock pins are taken off the clock while the tree is
+built and join the nearest leaf of the register tree afterwards, because the
+tree builder otherwise balances them on a macro tree of their own. The
+tree's wires are estimated on M5.
+
+At the engine the slice trunk is built by the flow, not by the tree builder.
+The trunk gate is an ICGx5 on the clock port. It drives one buffer at the
+centre of the four slice rows, which drives one buffer at the centre of each
+pair of rows, which drives one buffer at each row. The row buffer feeds the
+two slices of its row, whose clock pins are symmetric about the spine's
+centre line, so every branch of one level has the same length and every
+slice pin is reached at one latency. The trunk gate is kept off the clock
+while the tree builder makes the spine's tree, so that it is neither
+balanced as a sink nor buffered again.
+
+The spine's registers must meet the slices' own registers, which the trunk
+reaches first and the slice's tree after it. The flow reads the slice's
+insertion delay at SS from the record written with its timing view, and
+adds delay buffers between the clock port and the spine's tree until the
+mean arrival at the spine's registers is within 10 ps of the trunk latency
+plus that insertion delay. The row registers take the crossbar's gated
+clock, whose gate has the trunk's enable, so the spine's tree balances them
+with the rest of the spine.
 
 Timing budgets
 --------------

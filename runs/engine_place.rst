@@ -72,11 +72,44 @@ The paths were not read before the stop, so the cause is not known, and the
 engine configuration stays without chains until it is. The stitcher's fixes
 are kept.
 
+E4, engine scan chains in row order
+-----------------------------------
+
+E4 stitched the same 16 chains, with two changes made from reading the E3
+configuration. The serpentine's segments are given to the chains in row
+order (0, 1, 8, 9, 2, 3, 10, 11, ...), so that each chain's spine segment
+lies beside the slice row that it enters; in E3 chain 8 ended in the middle
+of the spine and ran about 300 um down to slice 4. The functional
+constraints also cut setup to ``scan_out``, which only the shift mode reads.
+Which of the two removed the E3 miss was not separated::
+
+    [INFO FLW-0913] Swapped 5414 flops for scan flops.
+    [INFO FLW-0920] Stitched 5414 scan flops into 16 chains of 338, 338, 338, 339, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E3
+     - E4
+   * - setup WNS / TNS at SS
+     - -1,020.6 / -4,900.5 ps
+     - +10.3 / 0 ps
+   * - hold WNS at FF
+     - +8.0 ps
+     - +9.2 ps
+   * - top-level standard cells
+     - 22,827
+     - 22,814
+
+The scan shift simulation flushed a pattern through all 16 chains of the E4
+netlist with the placed slice netlist: each chain holds 338 or 339 spine
+flops and the 2,031 flops of its slice chain.
+
 Not done
 --------
 
-The engine's scan chains are not stitched in the committed configuration, the slice trunk H-tree is not
-built, the grid has not been through IR analysis or DRC, and nothing has been
-routed. The top level holds about 23,700 cells after synthesis, against the
-plan's estimate of 15,000. The crossbar takes about 13,000 of them and the
-path buffer about 4,800.
+The clock tree, routing and sign-off of the engine are recorded in
+``runs/clock_trees.rst`` and the run table. The top level holds about 23,700
+cells after synthesis, against the plan's estimate of 15,000. The crossbar
+takes about 13,000 of them and the path buffer about 4,800.

@@ -1,10 +1,11 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is setup and hold at
-the slow (SS) and fast (FF) corners with ideal clocks, so no run here has a
-clock tree, routing or extracted parasitics. Overflow and DRC columns stay
-empty until global and detailed routing are run.
+One row for each run that decided something. Timing is setup at the slow
+(SS) and hold at the fast (FF) corner, from the flow's own summary of the
+stage: ideal clocks up to placement, propagated clocks with placement
+parasitics at the clock tree stage. Sign-off figures, with extracted
+parasitics, are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +70,56 @@ empty until global and detailed routing are run.
      - not run
      - 22,827
      - Engine placement at 1.0 GHz
+   * - E4
+     - ``pqe_engine``, 16 chains in row order
+     - detailed placement
+     - +10.3
+     - 0
+     - +9.2
+     - not run
+     - not run
+     - 22,814
+     - Engine placement at 1.0 GHz
+   * - C4
+     - ``pqe_slice``
+     - clock tree
+     - +7.3
+     - 0
+     - +10.5
+     - not run
+     - not run
+     - 27,976
+     - Clock trees at 1.0 GHz
+   * - T4
+     - ``pqe_engine``
+     - clock tree
+     - -11.0
+     - -11.0
+     - -85.6
+     - not run
+     - not run
+     - 29,716
+     - Clock trees at 1.0 GHz
+   * - T5
+     - ``pqe_engine``, hold mended
+     - clock tree
+     - -122.4
+     - -983.5
+     - +8.9
+     - not run
+     - not run
+     - 29,796
+     - Clock trees at 1.0 GHz
+   * - T6
+     - ``pqe_engine``, hold mended within setup
+     - clock tree
+     - -11.0
+     - -11.0
+     - -57.2
+     - not run
+     - not run
+     - 29,740
+     - Clock trees at 1.0 GHz
 
 The bench figures come from ``signoff run signoff/pqe_engine.toml --only
 bench`` at a probe queue depth of 64 (run B2): 5,192 probes per thousand

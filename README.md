@@ -9,44 +9,52 @@ seven SRAM macros.
 
 ![placed engine](runs/pqe_engine_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size at 1.0 GHz, with scan flops and clock gates in the slice. Clock
-trees, routing, GDS and the full sign-off run have not been done yet, so
-every figure below comes from placement or from RTL simulation. The open
-items stand in `signoff/pending`, and the runs in `runs/runs.rst`.
+The design is **not signed off**. Both levels are synthesized, placed and
+through their clock trees at full size at 1.0 GHz, with scan chains at both
+levels. The RTL is frozen, and the engine die is 347.76 x 602.64 um
+(0.2096 mm2), derived in the specification. Detailed routing, GDS and the
+full sign-off run have not finished at either level, so the figures below
+come from the clock tree stage with placement parasitics, from placement, or
+from RTL simulation. The open items stand in `signoff/pending`, and the runs
+in `runs/runs.rst`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (placed, ideal clock) | WNS >= 0 | slice +11.1 ps; engine top +52.0 ps | `make pqe_slice-place` (run P2), `make pqe_engine-place` (run E2) |
-| Hold at FF (placed, ideal clock) | WNS >= 0 | slice -10.4 ps; engine top +14.0 ps | runs P2 and E2 |
-| Sustained probe rate | >= 4 probes a cycle | 5.192 (model: 6.49 on a large graph, 5.33 on the 32K graph) | bench `test=workload`, run B2 |
+| Core clock, setup at SS (clock tree stage) | WNS >= 0 | slice +7.3 ps; engine top -11.0 ps | runs C4, T6 (commit c35a21d and later) |
+| Hold at FF (clock tree stage) | WNS >= 0 | slice +10.5 ps; engine top -57.2 ps | runs C4, T6 |
+| Sustained probe rate | >= 4 probes a cycle | 5.192 (model: 6.49 on a large graph, 5.33 on the 32K graph) | bench `test=workload`, run B2, again after the RTL freeze |
 | Parent lookup | <= 8 cycles, same for every slice | 7 and 7 | bench `test=workload`, run B2 |
-| SLVT share | <= 35% of cells | slice 4.9%, engine top 5.5% (placed) | runs P2 and E2 |
-| Slice utilization | 54% | 53.0% (placed) | run P2 |
-| Channels between slice rows | <= 12 um | 4.32 um | engine floorplan, run E2 |
+| SLVT share | <= 35% of cells | slice 3.7%, engine top 4.5% (clock tree stage) | runs C4, T6 |
+| Slice utilization | 54% at RTL freeze | 53.0% placed, 57.1% after the clock tree | runs P2, C4 |
+| Channels between slice rows | <= 12 um | 4.32 um | engine floorplan |
+| Coverage | >= 90% lines and branches | slice 100% and 100%; engine 98.9% and 98.0% | `signoff run --only coverage` at both levels, in CI |
 | Four-state reset check | no control output unknown | pass | `tests/fourstate/run.sh` |
-| Bench, coverage, mutants | pass | pass at both levels | `signoff run --only lock,design,bench,coverage,mutants` |
+| Scan shift simulation | every chain flushes | slice 2 chains of 2,031; engine 16 chains of 2,369 or 2,370, on placed netlists | `make scan-sim` |
+| Idle power | <= 15% of full load | estimate 11.6% on development netlists (slice after global route, engine placed, no engine tree) | `make idle-power` on development netlists |
 | Static IR drop | 1% slice, 2% engine | not run | |
-| Idle power | <= 15% of full load | not run | |
-| Flat timing, hold at FF, routing, DRC, LVS | pass | not run | |
+| Flat timing, routing, DRC, LVS | pass | not run on final data | |
 
 Figures that rest on the SRAM macros' timing are estimates, because the kit
 gives those macros a typical view only.
 
 ## Open items
 
+- The slice's detailed routing stalled near 50 violations in one spot beside
+  its spine-edge pins.
+- At the engine, the eight `fetch_req_ready` inputs miss hold at FF by
+  57.2 ps, and the trunk gate's enable misses setup by 11.0 ps.
+- The engine's scan chains mix `reg_clk` and `core_clk` flops without
+  lockup latches, which fails hold in shift mode.
+- The slice's insertion delay to its fetch registers reads about 404 ps in
+  flat timing on clock-tree data, against the 350 ps budget.
 - The spine synthesizes to about 23,700 cells, against an estimate of 15,000
   in the plan. The crossbar takes about 13,000 and the path buffer 4,800.
   The locked size limit of the top level is met.
 - The throughput model turns a level around in 26 cycles plus the fetch
   latency, against a budget of 24.
-- The engine's scan chains are not stitched, and no scan shift simulation
-  has run.
-- Hold at FF in the placed slice is 10.4 ps short with ideal clocks.
-- Clock trees, global and detailed routing, IR drop, power, flat timing,
-  DRC and LVS have not run.
+- No ECO stage and no engine hand-off views yet.
 
 ## Layout of the repository
 
@@ -75,9 +83,13 @@ is the project's sign-off, and nothing in the repository repeats its checks.
 
     make test            # what CI runs: lock, design, bench, coverage and mutants
                          # at both levels, model tests, slice placement with
-                         # its checks, early sign-off and the four-state run
-    make pqe_slice-place # slice through placement
-    make pqe_engine-place
+                         # its checks, early sign-off, the four-state run and
+                         # the self-tests of the power checks
+    make pqe_slice-final # slice to GDS
+    make pqe_slice-views # the slice's abstract and timing views
+    make pqe_engine-final
+    make signoff         # both levels from scratch, the sign-off command at
+                         # each level and the project's own checks
     make help
 
 `build/` is the work folder. It may be a link to a cache folder, and every
