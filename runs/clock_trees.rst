@@ -165,3 +165,24 @@ trunk gate hangs on the port itself, so the enable has only about 300 ps to
 reach the gate. Repair took it from -411 ps to -11 ps by sizing. It is
 listed as open; a register clocked beside the gate would meet the same
 300 ps from the spine, so the remedy is still to be worked out.
+
+R1, slice detailed routing
+--------------------------
+
+Global routing of the C4 slice had no overflow (24% of the M2 to M5
+resources used). Detailed routing came down from 12,676 violations to 50 by
+its 13th iteration and then stayed at 50, about six minutes an iteration::
+
+    [INFO DRT-0199]   Number of violations = 77.
+    [INFO DRT-0199]   Number of violations = 67.
+    [INFO DRT-0199]   Number of violations = 51.
+    [INFO DRT-0199]   Number of violations = 50.
+
+The iteration-10 report put all but one of them at x 135 to 140 um, y 100
+to 120 um. The cells between x 130 and 143 um and y 95 to 120 um number
+2,663 and stand at full density; 1,348 of them are BUFx2 hold buffers, in
+front of the spine-facing input registers and the scan inputs there. The
+hold buffers of the clock tree stage (about 7,700 at a 15 ps margin) are the
+cause. The next slice run frees the kit's HB delay cells, which give more
+delay a cell, and lowers the hold margin. The run was left going past the
+end of this pass, so no routed database or GDS of the slice was written.
