@@ -183,6 +183,42 @@ to 120 um. The cells between x 130 and 143 um and y 95 to 120 um number
 2,663 and stand at full density; 1,348 of them are BUFx2 hold buffers, in
 front of the spine-facing input registers and the scan inputs there. The
 hold buffers of the clock tree stage (about 7,700 at a 15 ps margin) are the
-cause. The next slice run frees the kit's HB delay cells, which give more
-delay a cell, and lowers the hold margin. The run was left going past the
-end of this pass, so no routed database or GDS of the slice was written.
+cause. The run was left going past the end of this pass, so no routed
+database or GDS of the slice was written.
+
+C5, slice tree with fewer hold buffers
+--------------------------------------
+
+C5 repeated the slice's clock tree stage from the C4 placement in a scratch
+folder, with the kit's HB delay cells freed (the platform bars every *xp*
+cell) and a hold margin of 5 ps instead of 15::
+
+    [INFO RSZ-0046] Found 1972 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2196 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C4
+     - C5
+   * - setup WNS at SS
+     - +7.3 ps
+     - +7.3 ps
+   * - hold WNS at FF
+     - +10.5 ps
+     - +5.0 ps
+   * - standard cells
+     - 27,976
+     - 23,268
+   * - utilization
+     - 57.1%
+     - 55.7%
+
+Which of the two changes saved the buffers was not separated. Both are in
+the slice's settings now; C5 was not routed. Synthesis and placement from
+scratch with the HB cells free (run P3) gave 20,200 standard cells, 53.0%
+utilization, +14.4 ps of setup at SS and 6.0% SLVT, against 20,211, 53.0%,
++11.1 ps and 4.9% in P2. Flat timing is expected to read
+hold inside a slice a few ps worse than the slice alone, which the 5 ps
+margin may not cover.

@@ -120,6 +120,36 @@ parasitics, are in ``runs/signoff.csv``.
      - not run
      - 29,740
      - Clock trees at 1.0 GHz
+   * - R1
+     - ``pqe_slice``
+     - detailed routing, stopped at 50 violations
+     - not read
+     - not read
+     - not read
+     - 0
+     - 50
+     - 27,976
+     - Clock trees at 1.0 GHz
+   * - C5
+     - ``pqe_slice``, HB cells free, 5 ps hold margin
+     - clock tree
+     - +7.3
+     - 0
+     - +5.0
+     - not run
+     - not run
+     - 23,268
+     - Clock trees at 1.0 GHz
+   * - P3
+     - ``pqe_slice``, HB cells free
+     - detailed placement
+     - +14.4
+     - 0
+     - -10.4
+     - not run
+     - not run
+     - 20,200
+     - Clock trees at 1.0 GHz
 
 The bench figures come from ``signoff run signoff/pqe_engine.toml --only
 bench`` at a probe queue depth of 64 (run B2): 5,192 probes per thousand

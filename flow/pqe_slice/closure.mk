@@ -6,8 +6,9 @@ export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
 export CLOSURE_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold inside the slice reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 15
+# A 15 ps hold margin took about 7,700 hold buffers, which crowded the
+# spine-edge pins past routing; 5 ps took 2,200.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 
 # routing

@@ -1,7 +1,10 @@
 $(eval $(call block_rules,pqe_slice))
 
-# the platform sets DONT_USE_CELLS itself, so only the command line can add to it
-pqe_slice_ORFS_ARGS = DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+# The platform sets DONT_USE_CELLS itself, so only the command line can change
+# it. The platform's *xp* is spelt out by first letter so that the HB delay
+# cells stay free for hold repair.
+pqe_slice_ORFS_ARGS = DONT_USE_CELLS='*x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* \
+  M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 # floorplan check
 CHECK_FLOORPLAN = $(pqe_slice_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl \
