@@ -173,15 +173,23 @@ namespace eval ::clock_tree {
   # repair_timing can leave hold misses where a path ends at a partition's
   # pin, whose hold time comes from its timing model. Each round puts one
   # delay buffer in front of every endpoint that still misses hold at the
-  # fast corner.
-  proc mend_hold { cell margin rounds } {
+  # fast corner, as long as its setup slack at the slow corner can pay for
+  # the buffer.
+  proc mend_hold { cell margin rounds { setup_reserve 40.0 } } {
     for { set round 0 } { $round < $rounds } { incr round } {
-      set pins {}
+      # path ends are read before the next search, which frees them
+      set missing {}
       foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1] {
-        if { [get_property $path slack] >= $margin } {
-          continue
+        if { [get_property $path slack] < $margin } {
+          lappend missing [get_property [get_property $path endpoint] full_name]
         }
-        lappend pins [get_property [get_property $path endpoint] full_name]
+      }
+      set pins {}
+      foreach pin [lsort -unique $missing] {
+        set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $pin]] 0] slack]
+        if { $setup eq "" || $setup >= $setup_reserve } {
+          lappend pins $pin
+        }
       }
       if { [llength $pins] == 0 } {
         return
