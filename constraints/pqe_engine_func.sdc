@@ -46,9 +46,13 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # scan_en held at 0 these paths carry no data. Shift mode times them, and
 # their hold check stays here.
 set_false_path -setup -from [get_ports {scan_in[*]}]
-# scan_out shows the last flop of a chain, which the tester reads only in
-# shift mode. Shift mode times it, and its hold check stays here.
-set_false_path -setup -to [get_ports {scan_out[*]}]
+# The chains are stitched when the flops are swapped for scan flops. Before
+# that the RTL ties scan_out low, and there is no path to cut.
+if {[llength [get_cells -quiet -filter "ref_name =~ SDFH*" *]] > 0} {
+  # scan_out shows the last flop of a chain, which the tester reads only in
+  # shift mode. Shift mode times it, and its hold check stays here.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # register port
 set reg [at_mean_arrival reg_clk]
