@@ -1,0 +1,32 @@
+Sign-off runs
+=============
+
+S1, engine layout checks
+------------------------
+
+S1 ran ``signoff run signoff/pqe_engine.toml --only
+placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,crossings,structure,size``
+on the engine's routed database of run T6. The slice's views in that run
+come from the slice's clock tree database, because the slice's detailed
+routing did not finish (run R1); the slice GDS is missing, so the engine's
+GDS was not merged and DRC, LVS, power and IR were left out. The figures are
+in ``runs/signoff.csv``. The engine routed with no router violation, its
+grid passed, and it met setup and hold everywhere except::
+
+    fail setup/func/SS: -0.016257 ns (at least 0), fetch_req_ready[7] to g_slice[7].u_slice/fetch_req_ready; 34 of 11808 endpoints miss
+    fail hold/func/FF: -0.043139 ns (at least 0), fetch_req_ready[5] to g_slice[5].u_slice/fetch_req_ready; 20 of 11714 endpoints miss
+    fail hold/shift/SS: -0.67063 ns (at least 0), u_register_block.reg_rdata[5]$_SDFFE_PN0P_/QN to u_query_control.search_cycle_count[21]$_SDFFE_PP0P_/SI; 151 of 11822 endpoints miss
+
+The first two are the ``fetch_req_ready`` window of run T6. The third is the
+scan chains' change from ``reg_clk`` flops, on a tree of 79 ps, to
+``core_clk`` flops, on a tree of 681 ps, which needs a lockup latch. The
+other failures are of the configuration and the flow rather than the
+layout: no ``[[crossing]]`` entries for the resets and the register port's
+handshake, 17 unread register write data bits not listed under
+``[[allow]]``, one exception without a reason comment and seven that match
+no path, the scan enable net left without a buffer tree (its case analysis
+keeps the repair from seeing it), the ``scan_out`` ports without a port
+buffer, and eight crossbar clock pins at 105 ps of slew at TT. Each is in
+``signoff/pending``.
+
+The slice has had no sign-off run of its layout in this pass.
