@@ -150,6 +150,16 @@ parasitics, are in ``runs/signoff.csv``.
      - not run
      - 20,200
      - Clock trees at 1.0 GHz
+   * - S1
+     - ``pqe_engine``, routed from T6
+     - detailed routing and fill (no GDS merge)
+     - -16.3 (sign-off)
+     - not read
+     - -43.1 (sign-off, func)
+     - 0
+     - 0 (router)
+     - 29,910
+     - Sign-off runs
 
 The bench figures come from ``signoff run signoff/pqe_engine.toml --only
 bench`` at a probe queue depth of 64 (run B2): 5,192 probes per thousand

@@ -7,11 +7,12 @@ holds the central spine (crossbar, query control, path walker, register
 block) and eight instances of the hardened partition `pqe_slice`, each with
 seven SRAM macros.
 
-![placed engine](runs/pqe_engine_place.png)
+![routed engine](runs/pqe_engine_route.png)
 
 The design is **not signed off**. Both levels are synthesized, placed and
 through their clock trees at full size at 1.0 GHz, with scan chains at both
-levels. The RTL is frozen, and the engine die is 347.76 x 602.64 um
+levels, and the engine is routed with no router violation (its sign-off
+layout checks are in `runs/signoff.rst`). The RTL is frozen, and the engine die is 347.76 x 602.64 um
 (0.2096 mm2), derived in the specification. Detailed routing, GDS and the
 full sign-off run have not finished at either level, so the figures below
 come from the clock tree stage with placement parasitics, from placement, or
@@ -22,8 +23,8 @@ in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (clock tree stage) | WNS >= 0 | slice +7.3 ps; engine top -11.0 ps | runs C4, T6 (commit c35a21d and later) |
-| Hold at FF (clock tree stage) | WNS >= 0 | slice +10.5 ps; engine top -57.2 ps | runs C4, T6 |
+| Core clock, setup at SS | WNS >= 0 | slice +7.3 ps (clock tree stage); engine top -16.3 ps (routed, sign-off) | runs C4 (commit c35a21d), S1 (commit a18fcc9) |
+| Hold at FF | WNS >= 0 | slice +10.5 ps (clock tree stage); engine top -43.1 ps in func, -670.6 ps in shift at SS (routed, sign-off) | runs C4, S1 |
 | Sustained probe rate | >= 4 probes a cycle | 5.192 (model: 6.49 on a large graph, 5.33 on the 32K graph) | bench `test=workload`, run B2, again after the RTL freeze |
 | Parent lookup | <= 8 cycles, same for every slice | 7 and 7 | bench `test=workload`, run B2 |
 | SLVT share | <= 35% of cells | slice 3.7%, engine top 4.5% (clock tree stage) | runs C4, T6 |
@@ -34,7 +35,8 @@ in `runs/runs.rst`.
 | Scan shift simulation | every chain flushes | slice 2 chains of 2,031; engine 16 chains of 2,369 or 2,370, on placed netlists | `make scan-sim` |
 | Idle power | <= 15% of full load | estimate 11.6% on development netlists (slice after global route, engine placed, no engine tree) | `make idle-power` on development netlists |
 | Static IR drop | 1% slice, 2% engine | not run | |
-| Flat timing, routing, DRC, LVS | pass | not run on final data | |
+| Routing | no violation | engine top 0 router violations; slice stopped at 50 | runs S1, R1 |
+| Flat timing, DRC, LVS | pass | not run on final data | |
 
 Figures that rest on the SRAM macros' timing are estimates, because the kit
 gives those macros a typical view only.
