@@ -30,3 +30,10 @@ buffer, and eight crossbar clock pins at 105 ps of slew at TT. Each is in
 ``signoff/pending``.
 
 The slice has had no sign-off run of its layout in this pass.
+
+After S1 the engine's configuration gained ``[[crossing]]`` entries for the
+register port's request and acknowledge, the core-ready level, the held
+address, write data and read data, and the two resets, and an
+``[[allow]]`` for the write data bits 31 to 15, which no register reads.
+``--only crossings`` and ``--only structure`` then passed on the same
+database (8 of 8 and 7 of 7 items).

@@ -37,3 +37,45 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
+
+# clock domain crossings, all in the register block (Interface, Register port)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_block.request", "u_register_block.core_acknowledge"]
+reason = "the four-phase request and acknowledge each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.reset_out_n"]
+reason = "the core-ready level, low while the core is in reset, crosses to reg_clk through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_block.hold_wdata", "u_register_block.hold_addr", "u_register_block.hold_write"]
+reason = "address, write data and direction are held in reg_clk registers while the request is high, and the core reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_block.core_rdata"]
+to = ["u_register_block.reg_rdata"]
+reason = "read data is held in core_clk registers while the acknowledge is high, and reg_clk captures it only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "the core reset enters core_clk through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.stage"]
+modes = ["func"]
+reason = "the register port reset enters reg_clk through its two-flop synchronizer"
+
+# register port
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable bit above bit 14, so these write data bits are read by nothing"
