@@ -17,3 +17,6 @@ S1,pqe_engine,a18fcc9,T6 routed,constrained,pass,
 S1,pqe_engine,a18fcc9,T6 routed,exceptions,fail,one exception without a reason comment; 7 of 21 exceptions match no path
 S1b,pqe_engine,after a18fcc9,T6 routed,crossings,pass,8 of 8 items with the new crossing entries
 S1b,pqe_engine,after a18fcc9,T6 routed,structure,pass,7 of 7 items with the unread-input allowance
+S1b,pqe_engine,after a18fcc9,T6 routed,exceptions,pass,3 of 3 items with the committed constraints
+S1b,pqe_engine,after a18fcc9,T6 routed,sdc,pass,23 of 23 items
+S1b,pqe_engine,after a18fcc9,T6 routed,constrained,pass,19 of 19 items

@@ -36,4 +36,7 @@ register port's request and acknowledge, the core-ready level, the held
 address, write data and read data, and the two resets, and an
 ``[[allow]]`` for the write data bits 31 to 15, which no register reads.
 ``--only crossings`` and ``--only structure`` then passed on the same
-database (8 of 8 and 7 of 7 items).
+database (8 of 8 and 7 of 7 items). ``--only exceptions,sdc,constrained``
+with the committed constraints, in which the cut to ``scan_out`` applies
+only once the chains exist, passed too (3 of 3, 23 of 23, 19 of 19): S1 had
+read an earlier copy of the functional constraints.
