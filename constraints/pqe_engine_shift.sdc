@@ -32,7 +32,7 @@ set_load 10 [all_outputs]
 
 # core_clk ports
 set core [at_mean_arrival core_clk]
-set core_inputs [concat $fetch_inputs [get_ports {scan_in[*]}]]
+set core_inputs [concat $fetch_inputs [get_ports {scan_in[*]} -filter {name != scan_in[0]}]]
 set core_outputs [concat $fetch_outputs [get_ports {scan_out[*]}]]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -41,6 +41,9 @@ set_output_delay {*}$core -min 0 $core_outputs
 
 # reg_clk ports
 set reg [at_mean_arrival reg_clk]
+# The stitcher orders the smaller clock domain first, so chain 0 starts on
+# register port flops and its scan input takes the reg_clk budget.
+set reg_inputs [concat $reg_inputs [get_ports {scan_in[0]}]]
 set_input_delay {*}$reg -max 4000 $reg_inputs
 set_input_delay {*}$reg -min 0 $reg_inputs
 set_output_delay {*}$reg -max 4000 $reg_outputs
@@ -56,3 +59,19 @@ set_input_delay {*}$reg 0 [get_ports reg_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # hold is meaningless on an asynchronous input to a synchronizer
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# clock crossings
+# Every scan flop takes its scan input throughout shift, so the data pins that
+# the register block's crossings reach capture nothing here. Those crossings
+# keep the bound of one core_clk period that functional mode gives them. The
+# shift paths between the domains end on scan inputs behind a lockup latch and
+# stay timed.
+set core_data [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "name == D"]
+set reg_data [get_pins -of_objects [all_registers -clock reg_clk -edge_triggered] -filter "name == D"]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to $core_data
+# the same bound from the core into the register port
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $reg_data
+# a data pin samples nothing in shift, so these crossings have no hold check
+set_false_path -hold -from [get_clocks reg_clk] -to $core_data
+# nor in the other direction
+set_false_path -hold -from [get_clocks core_clk] -to $reg_data

@@ -533,13 +533,18 @@ Power grid
 ~~~~~~~~~~
 
 The slice has M1 and M2 rails and M5 straps, which cross the macros' M4
-supply stripes and are the slice's supply pins. The engine joins them from
-M6 and carries straps on M6 and M7 and the main mesh on M8 and M9 at a
-12.5 um pitch. Each rail is fed at bumps on a 50 um square pitch, the VDD
-bumps at (25 + 50i, 25 + 50j) um from the die's origin and the VSS bumps
-25 um to the right of them. A bump's pad is 16 um wide, and the sign-off IR
-analysis feeds the rail at every M9 strap of that rail under the pad, which
-gives 168 VDD and 144 VSS feed points. The static drop limit of 3% a rail is
+supply stripes and are the slice's supply pins, 5.4 um apart. The engine
+carries straps on M5, M6 and M7 over the spine and the main mesh on M8 and
+M9, 1.6 um wide at a 6.25 um pitch a rail. Over each slice it adds M6 straps
+at a 2.16 um pitch and M7 straps 0.3 um beside each M5 pin of the same rail,
+which join the slice's pins to the mesh. Mirrored slices get their own M7
+offsets. Each rail is fed at bumps on a 50 um square pitch, the VDD bumps at
+(25 + 50i, 25 + 50j) um from the die's origin and the VSS bumps 25 um to the
+right of them. A bump's pad is 16 um wide, so three M9 straps of its rail run
+under it, and the sign-off IR analysis feeds the rail at each of them. Note
+that the analysis draws a slice's whole current from the midpoints of its M5
+pins, so the M6 and M7 straps over the slices are sized for that rather than
+for the spread current of the real slice. The static drop limit of 3% a rail is
 shared as 2% for the engine grid and 1% inside a slice, because the drops of
 the two levels add.
 
@@ -548,9 +553,15 @@ Clock trees
 
 Inside a slice the tree builder makes one tree for ``core_clk`` and its 122
 clock gates, with a buffer at least every 60 um. The SRAM clock pins are
-taken off the clock while the tree is built and join the nearest leaf of the
-register tree afterwards, because the tree builder otherwise balances them on
-a macro tree of their own. The tree's wires are estimated on M5.
+taken off the clock while the tree is built, because the tree builder
+otherwise balances them on a macro tree of their own. Each then gets a clock
+buffer of its own beside its pins, fed from the ancestor of its nearest leaf
+that sets it nearest 40 ps ahead of the registers' mean at SS, since the
+registers behind clock gates that launch the SRAM addresses come early. The
+tree's wires are estimated on M5, and clock nets are routed on M4 and M5.
+A clock net whose estimated slew exceeds 150 ps at any load (at SS) is split
+into groups of about four loads behind buffers of their own, halfway to a
+group that lies more than 30 um away.
 
 The fetch link's registers stand on the outer edge, across the slice from
 the clock pin, and the tree reaches them about 100 ps after the mean. After
@@ -558,11 +569,12 @@ the tree they move to a branch of their own, and the registers behind a
 clock gate move with their gate to a second branch. Each branch is a buffer
 fed from the ancestor net of its old leaf, at the place along that net where
 its registers' mean arrival at SS comes closest to 30 ps ahead of the mean
-of all registers.
+of all registers, among the places where their clock slew stays under 50 ps
+and their mean within 40 ps of the registers' mean.
 
 At the engine the slice trunk is built by the flow, not by the tree builder.
-The trunk gate is an ICGx5 on the clock port. It drives one buffer at the
-centre of the four slice rows, which drives one buffer at the centre of each
+The trunk gate is an ICGx5 on the clock port. Through repeaters at most
+100 um apart it drives one buffer at the centre of the four slice rows, which drives one buffer at the centre of each
 pair of rows, which drives one buffer at each row. The row buffer feeds the
 two slices of its row, whose clock pins are symmetric about the spine's
 centre line, so every branch of one level has the same length and every

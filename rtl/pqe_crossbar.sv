@@ -107,8 +107,19 @@ module pqe_crossbar
       end
     end
 
+`ifndef SYNTHESIS
+    // state is arbitrary until the first reset, so the checks wait for it
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     // the sender's credits bound the queue
-    assert property (@(posedge clock) disable iff (!reset_n) !(entry_valid[s] && !granted[s] && fill == FILL_BITS'(XBAR_INPUT_DEPTH)));
+    assert property (@(posedge clock) disable iff (!reset_n || !reset_seen) !(entry_valid[s] && !granted[s] && fill == FILL_BITS'(XBAR_INPUT_DEPTH)));
+`endif
   end
 
   // switch
@@ -226,7 +237,18 @@ module pqe_crossbar
     assign xbar_in_data[d][0] = {lane_data[0], 3'(d)};
     assign xbar_in_data[d][1] = {lane_data[1], 3'(d)};
 
-    assert property (@(posedge clock) disable iff (!reset_n) credits <= CREDIT_BITS'(PROBE_QUEUE_DEPTH));
+`ifndef SYNTHESIS
+    // state is arbitrary until the first reset, so the checks wait for it
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    assert property (@(posedge clock) disable iff (!reset_n || !reset_seen) credits <= CREDIT_BITS'(PROBE_QUEUE_DEPTH));
+`endif
   end
 
   // each head has one destination, so at most one output grants it

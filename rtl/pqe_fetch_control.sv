@@ -276,8 +276,19 @@ module pqe_fetch_control
                 && tag_count == '0 && !response_port_ready && !response_take
                 && buffer_count == 3'd0 && credits == CREDIT_BITS'(XBAR_INPUT_DEPTH);
 
-  a_tag_available: assert property (@(posedge clock) disable iff (reset) !response_take || tag_count != '0);
-  a_tag_limit: assert property (@(posedge clock) disable iff (reset) tag_count <= (TAG_BITS + 1)'(FETCH_OUTSTANDING));
-  a_buffer_room: assert property (@(posedge clock) disable iff (reset) buffer_count <= 3'(BUFFER_DEPTH));
+`ifndef SYNTHESIS
+  // state is arbitrary until the first reset, so the checks wait for it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_tag_available: assert property (@(posedge clock) disable iff (reset || !reset_seen) !response_take || tag_count != '0);
+  a_tag_limit: assert property (@(posedge clock) disable iff (reset || !reset_seen) tag_count <= (TAG_BITS + 1)'(FETCH_OUTSTANDING));
+  a_buffer_room: assert property (@(posedge clock) disable iff (reset || !reset_seen) buffer_count <= 3'(BUFFER_DEPTH));
+`endif
 
 endmodule

@@ -141,8 +141,19 @@ module pqe_frontier
     end
   end
 
-  a_pop_valid: assert property (@(posedge clock) disable iff (reset) !pop || head_valid);
-  a_gather_position: assert property (@(posedge clock) disable iff (reset)
+`ifndef SYNTHESIS
+  // state is arbitrary until the first reset, so the checks wait for it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_pop_valid: assert property (@(posedge clock) disable iff (reset || !reset_seen) !pop || head_valid);
+  a_gather_position: assert property (@(posedge clock) disable iff (reset || !reset_seen)
     !(pop && !buffered && read_pointer[1:0] == 2'd3));
+`endif
 
 endmodule

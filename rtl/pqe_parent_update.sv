@@ -97,8 +97,19 @@ module pqe_parent_update #(
   assign ram_write = done;
   assign ram_address = lookup_valid ? lookup_word : head_word;
 
-  a_no_overflow: assert property (@(posedge clock) disable iff (reset)
+`ifndef SYNTHESIS
+  // state is arbitrary until the first reset, so the checks wait for it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clock) disable iff (reset || !reset_seen)
     32'(count) + 32'(push_valid) - 32'(done) <= DEPTH);
-  a_write_after_read: assert property (@(posedge clock) disable iff (reset) !done || head_valid);
+  a_write_after_read: assert property (@(posedge clock) disable iff (reset || !reset_seen) !done || head_valid);
+`endif
 
 endmodule

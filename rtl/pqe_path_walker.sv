@@ -192,6 +192,17 @@ module pqe_path_walker
     end
   end
 
-  assert property (@(posedge clock) disable iff (!reset_n) (lookup_rsp_valid & (lookup_rsp_valid - 1'b1)) == '0);
+`ifndef SYNTHESIS
+  // state is arbitrary until the first reset, so the checks wait for it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clock) disable iff (!reset_n || !reset_seen) (lookup_rsp_valid & (lookup_rsp_valid - 1'b1)) == '0);
+`endif
 
 endmodule

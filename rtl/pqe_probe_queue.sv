@@ -58,9 +58,20 @@ module pqe_probe_queue
   assign head_data = entries[read_pointer];
   assign empty = count == '0;
 
+`ifndef SYNTHESIS
+  // state is arbitrary until the first reset, so the checks wait for it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the crossbar holds one credit for each entry
-  a_no_overflow: assert property (@(posedge clock) disable iff (reset)
+  a_no_overflow: assert property (@(posedge clock) disable iff (reset || !reset_seen)
     32'(count) + 32'(write_count) - 32'(pop) <= PROBE_QUEUE_DEPTH);
-  a_no_underflow: assert property (@(posedge clock) disable iff (reset) !pop || head_valid);
+  a_no_underflow: assert property (@(posedge clock) disable iff (reset || !reset_seen) !pop || head_valid);
+`endif
 
 endmodule

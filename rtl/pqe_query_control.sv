@@ -583,6 +583,17 @@ module pqe_query_control
     end
   end
 
-  assert property (@(posedge clock) disable iff (!reset_n) !(issue && send_stop));
+`ifndef SYNTHESIS
+  // state is arbitrary until the first reset, so the checks wait for it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clock) disable iff (!reset_n || !reset_seen) !(issue && send_stop));
+`endif
 
 endmodule

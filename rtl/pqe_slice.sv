@@ -229,8 +229,19 @@ module pqe_slice
     end
   end
 
-  a_lookup_latency: assert property (@(posedge core_clk) disable iff (reset)
+`ifndef SYNTHESIS
+  // state is arbitrary until the first reset, so the checks wait for it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_lookup_latency: assert property (@(posedge core_clk) disable iff (reset || !reset_seen)
     lookup_rsp_valid == lookup_history[LOOKUP_SLICE_CYCLES-1]);
+`endif
 
   // scan is inserted after synthesis
   assign scan_out = '0;

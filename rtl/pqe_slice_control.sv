@@ -102,8 +102,19 @@ module pqe_slice_control
 
   assign idle = !running && !command_valid && fetch_idle && drained;
 
-  a_command_when_done: assert property (@(posedge clock) disable iff (reset)
+`ifndef SYNTHESIS
+  // state is arbitrary until the first reset, so the checks wait for it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_command_when_done: assert property (@(posedge clock) disable iff (reset || !reset_seen)
     !(running && command_valid && command != COMMAND_STOP));
-  a_marker_count: assert property (@(posedge clock) disable iff (reset) markers <= 4'(SLICES));
+  a_marker_count: assert property (@(posedge clock) disable iff (reset || !reset_seen) markers <= 4'(SLICES));
+`endif
 
 endmodule

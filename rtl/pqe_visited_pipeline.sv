@@ -259,14 +259,25 @@ module pqe_visited_pipeline
 
   assign busy = read_stage_valid | test_stage_valid | write_stage_valid | seed_pending | clear_active;
 
+`ifndef SYNTHESIS
+  // state is arbitrary until the first reset, so the checks wait for it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a vertex is found new on a side at most once within the forwarding window
-  a_forward_write: assert property (@(posedge clock) disable iff (reset)
+  a_forward_write: assert property (@(posedge clock) disable iff (reset || !reset_seen)
     !(write_stage_new && history_valid[0] && history_index[0] == write_stage_vertex[14:3]
       && history_side[0] == write_stage_side));
-  a_forward_history: assert property (@(posedge clock) disable iff (reset)
+  a_forward_history: assert property (@(posedge clock) disable iff (reset || !reset_seen)
     !(write_stage_new && history_valid[1] && history_index[1] == write_stage_vertex[14:3]
       && history_side[1] == write_stage_side));
-  a_clear_alone: assert property (@(posedge clock) disable iff (reset)
+  a_clear_alone: assert property (@(posedge clock) disable iff (reset || !reset_seen)
     !(clear_active && (read_valid || write_stage_valid)));
+`endif
 
 endmodule

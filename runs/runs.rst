@@ -210,6 +210,46 @@ parasitics, are in ``runs/signoff.csv``.
      - 0 (router)
      - 26,111
      - Engine to GDS
+   * - C7a
+     - ``pqe_slice``, split clock nets, own SRAM clock buffers, 25 ps setup margin
+     - global routing, stopped
+     - +0.8 (global routes)
+     - 0
+     - -38.7 (global routes)
+     - 0
+     - not run
+     - 24,191
+     - Slice clock tree after sign-off S2
+   * - C7b
+     - ``pqe_slice``, SRAM clocks after the split, 15 ps setup margin
+     - global routing, stopped
+     - not read
+     - not read
+     - -142.9 (global routes)
+     - 0
+     - not run
+     - 24,191
+     - Slice clock tree after sign-off S2
+   * - C7c
+     - ``pqe_slice``, far split buffers halfway
+     - global routing, stopped
+     - -37.3 (global routes)
+     - -62.9 (global routes)
+     - -91.3 (global routes)
+     - 0
+     - not run
+     - 24,100
+     - Slice clock tree after sign-off S2
+   * - R4
+     - ``pqe_slice``, SRAM clocks 40 ps ahead (C7d)
+     - detailed routing, fill and GDS
+     - +3.7 (sign-off S4)
+     - 0 (sign-off S4)
+     - -25.8 (sign-off S4)
+     - 0
+     - 1
+     - 24,102 after the tree
+     - Slice clock tree after sign-off S2
 
 The bench figures come from ``signoff run signoff/pqe_engine.toml --only
 bench`` at a probe queue depth of 64 (run B2): 5,192 probes per thousand

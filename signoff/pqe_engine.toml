@@ -38,6 +38,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
 
+[[inserted]]
+hold = { "pqe_slice/scan_in*" = 0 }
+stage = "layout"
+reason = "the stitcher joins each slice's scan inputs to the spine flops ahead of it in the chain, where the RTL takes them from the ports; with scan_en low the slice ignores them, as its own equivalence proof shows"
+
 # clock domain crossings, all in the register block (Interface, Register port)
 [[crossing]]
 scheme = "synchroniser"

@@ -155,19 +155,209 @@ namespace eval ::clock_tree {
     return $leaves
   }
 
-  proc attach_macro_clocks { } {
+  # Hung on a leaf of the register tree, an SRAM's clock pin and the wire to
+  # it loaded that leaf until its registers and the SRAM came 150 ps late at
+  # FF, and the SRAM's address then missed hold. Each SRAM gets a buffer of
+  # its own beside its clock pins instead, fed from the ancestor of its
+  # nearest leaf that brings it closest to offset (ps) from the registers'
+  # mean at the slow corner. An early SRAM clock costs only setup into the
+  # SRAM, which has room, and helps its read paths too.
+  proc attach_macro_clocks { { offset 0.0 } } {
     variable detached
     if { [llength $detached] == 0 } {
       return
     }
+    set block [ord::get_db_block]
+    set registers [lmap pin [sta::all_registers -clock_pins] {
+      expr { [string match ICG* [get_property [$pin instance] ref_name]] ? [continue] : $pin }
+    }]
+    set mean [mean_arrival $registers slow]
+    set macros {}
     foreach entry $detached {
-      lassign $entry iterm original
-      lassign [centre $iterm] x y
-      set best [nearest_leaf [[ord::get_db_block] findNet $original] $x $y]
-      $iterm connect $best
-      utl::info FLW 942 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+      dict lappend macros [[lindex $entry 0] getInst] $entry
     }
+    dict for { inst entries } $macros {
+      lassign [lindex $entries 0] first original
+      lassign [centre $first] x y
+      set leaf [nearest_leaf [$block findNet $original] $x $y]
+      set leaf_buffer [[$leaf getFirstOutput] getInst]
+      set ancestors {}
+      set net [[$leaf_buffer findITerm A] getNet]
+      while { [llength $ancestors] < 4 } {
+        lappend ancestors $net
+        set driver [$net getFirstOutput]
+        if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+
+      set name [regsub -all {\W} [$inst getName] _]
+      set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clock_buffer]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_clock]
+      $output setSigType CLOCK
+      foreach iterm [$buffer getITerms] {
+        if { [$iterm isOutputSignal] } {
+          $iterm connect $output
+        }
+      }
+      set pins {}
+      foreach entry $entries {
+        set iterm [lindex $entry 0]
+        $iterm connect $output
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+
+      set input [$buffer findITerm A]
+      set best ""
+      foreach net $ancestors {
+        $input connect $net
+        estimate_parasitics -placement
+        set gap [expr { [mean_arrival $pins slow] - $mean - $offset }]
+        if { $best eq "" || abs($gap) < abs($best_gap) } {
+          set best $net
+          set best_gap $gap
+        }
+        $input disconnect
+      }
+      $input connect $best
+      utl::info FLW 942 [format "%s clock on %s from %s, %.1f ps from the target" \
+        [$inst getName] [$output getName] [$best getName] $best_gap]
+    }
+    estimate_parasitics -placement
     set detached {}
+  }
+
+  # The tree builder stops its H-tree at 15 sinks a branch, and in a slice
+  # one such branch spread eleven leaf buffers over a quarter of the block,
+  # 60 to 90 um from its driver. Routed, that net reached 360 ps of slew at
+  # the far leaves against 215 ps estimated. Each clock net whose estimated slew at any load exceeds limit
+  # (ps, slow corner) has its loads split into groups of about four by
+  # location, each behind a buffer of the driver's kind at the group's
+  # centre. Nets into partitions are left to their own balance.
+  proc split_clock_nets { limit } {
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] ne "CLOCK" } {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+        continue
+      }
+      set loads {}
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        if { [[[$iterm getInst] getMaster] isBlock] } {
+          set loads {}
+          break
+        }
+        lappend loads $iterm
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if { $pin ne "" } {
+          set slew [get_property $pin slew_max]
+          set worst [expr { max($worst, $slew) }]
+        }
+      }
+      if { $worst <= $limit || [llength $loads] < 2 } {
+        continue
+      }
+      set groups [expr { min([llength $loads], max(2, ([llength $loads] + 3) / 4)) }]
+      foreach group [location_groups $loads $groups] {
+        set x 0
+        set y 0
+        foreach iterm $group {
+          lassign [centre $iterm] sx sy
+          incr x $sx
+          incr y $sy
+        }
+        # a group far from the driver gets its buffer halfway, so that
+        # neither wire is long
+        set x [expr { $x / [llength $group] }]
+        set y [expr { $y / [llength $group] }]
+        lassign [centre $driver] driver_x driver_y
+        if { [ord::dbu_to_microns [expr { abs($x - $driver_x) + abs($y - $driver_y) }]] > 30.0 } {
+          set x [expr { ($x + $driver_x) / 2 }]
+          set y [expr { ($y + $driver_y) / 2 }]
+        }
+        set name split_[incr count]_[$net getName]
+        set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $output
+        }
+        foreach iterm [$buffer getITerms] {
+          if { [$iterm isOutputSignal] } {
+            $iterm connect $output
+          } elseif { [$iterm isInputSignal] } {
+            $iterm connect $net
+          }
+        }
+      }
+      utl::info FLW 947 [format "%s: %.0f ps at its loads, %d loads split into %d groups" \
+        [$net getName] $worst [llength $loads] $groups]
+    }
+    estimate_parasitics -placement
+    return $count
+  }
+
+  # k-means on pin locations, seeded along the longer side of their box
+  proc location_groups { iterms count } {
+    set points {}
+    foreach iterm $iterms {
+      lappend points [centre $iterm]
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+    set order [lsort -real -indices [lmap point $points { lindex $point $axis }]]
+    set seeds {}
+    for { set i 0 } { $i < $count } { incr i } {
+      lappend seeds [lindex $points [lindex $order [expr { ($i * [llength $points] + [llength $points] / 2) / $count }]]]
+    }
+    for { set round 0 } { $round < 20 } { incr round } {
+      set members [lrepeat $count {}]
+      for { set index 0 } { $index < [llength $points] } { incr index } {
+        lassign [lindex $points $index] x y
+        set best 0
+        set best_distance -1
+        for { set k 0 } { $k < $count } { incr k } {
+          lassign [lindex $seeds $k] seed_x seed_y
+          set distance [expr { abs($x - $seed_x) + abs($y - $seed_y) }]
+          if { $best_distance < 0 || $distance < $best_distance } {
+            set best $k
+            set best_distance $distance
+          }
+        }
+        lset members $best [concat [lindex $members $best] $index]
+      }
+      set seeds [lmap group $members seed $seeds {
+        if { [llength $group] == 0 } {
+          set seed
+        } else {
+          list [expr { [tcl::mathop::+ {*}[lmap i $group { lindex $points $i 0 }]] / [llength $group] }] \
+               [expr { [tcl::mathop::+ {*}[lmap i $group { lindex $points $i 1 }]] / [llength $group] }]
+        }
+      }]
+    }
+    set result {}
+    foreach group $members {
+      if { [llength $group] > 0 } {
+        lappend result [lmap i $group { lindex $iterms $i }]
+      }
+    }
+    return $result
   }
 
   # repair_timing can leave hold misses where a path ends at a partition's
@@ -251,7 +441,7 @@ namespace eval ::clock_tree {
   # the clock gate in front of them) move to a buffer of their own, fed from
   # the ancestor of their leaf net that brings them closest to offset (ps)
   # from the mean of all registers at the slow corner.
-  proc port_branch { name instances offset } {
+  proc port_branch { name instances offset { slew_limit 50.0 } { skew_limit 40.0 } } {
     set block [ord::get_db_block]
     set sinks {}
     foreach inst $instances {
@@ -332,7 +522,8 @@ namespace eval ::clock_tree {
     set input [$buffer findITerm A]
     set sink_x [expr { $x / [llength $sinks] }]
     set sink_y [expr { $y / [llength $sinks] }]
-    set best ""
+    set sink_pins [lmap sink $sinks { get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]" }]
+    set candidates {}
     foreach net $ancestors {
       lassign [centre [$net getFirstOutput]] source_x source_y
       foreach share { 1.0 0.5 0.0 } {
@@ -342,20 +533,38 @@ namespace eval ::clock_tree {
         $input connect $net
         estimate_parasitics -placement
         set gap [expr { [mean_arrival $pins slow] - [mean_arrival $registers slow] - $offset }]
-        utl::info FLW 966 [format "%s branch on %s at (%.1f, %.1f): %.1f ps from the target" \
-          $name [$net getName] [ord::dbu_to_microns $place_x] [ord::dbu_to_microns $place_y] $gap]
-        if { $best eq "" || abs($gap) < abs($best_gap) } {
-          set best [list $net $place_x $place_y]
-          set best_gap $gap
-        }
+        set slew [tcl::mathfunc::max {*}[lmap pin $sink_pins { get_property $pin slew_max }]]
+        utl::info FLW 966 [format "%s branch on %s at (%.1f, %.1f): %.1f ps from the target, %.1f ps slew" \
+          $name [$net getName] [ord::dbu_to_microns $place_x] [ord::dbu_to_microns $place_y] $gap $slew]
+        lappend candidates [list $net $place_x $place_y $gap $slew]
         $input disconnect
       }
+    }
+
+    # The branch stands where its sinks' slew and their distance from the
+    # mean both pass, nearest the target. Failing that, the smallest slew
+    # within the skew limit, and last the nearest to the target.
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net place_x place_y gap slew
+      set skew_ok [expr { abs($gap + $offset) <= $skew_limit }]
+      set rank [expr { $skew_ok && $slew <= $slew_limit ? abs($gap) : ($skew_ok ? 1000.0 + $slew : 1.0e6 + abs($gap)) }]
+      if { $best eq "" || $rank < $best_rank } {
+        set best [list $net $place_x $place_y]
+        set best_rank $rank
+        set best_gap $gap
+        set best_slew $slew
+      }
+    }
+    if { $best_rank >= 1000.0 } {
+      utl::warn FLW 974 [format "no place for the %s branch meets %.0f ps of slew and %.0f ps from the mean" \
+        $name $slew_limit $skew_limit]
     }
     lassign $best best best_x best_y
     $buffer setLocation $best_x $best_y
     $input connect $best
     estimate_parasitics -placement
-    utl::info FLW 967 [format "%d clock pins of the %s branch on %s, %.1f ps from the target" \
-      [llength $sinks] $name [$best getName] $best_gap]
+    utl::info FLW 967 [format "%d clock pins of the %s branch on %s, %.1f ps from the target, %.1f ps slew" \
+      [llength $sinks] $name [$best getName] $best_gap $best_slew]
   }
 }

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-::clock_tree::attach_macro_clocks
 ::clock_tree::restore_held
 ::clock_tree::reconnect_gates
 
@@ -11,6 +10,18 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOSURE_SDC)
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The SRAM clocks join the tree after the split, so that they hang beside
+# their nearest leaf rather than widen a split group.
+if { [env_var_exists_and_non_empty CLOCK_SPLIT_SLEW] } {
+  ::clock_tree::split_clock_nets $::env(CLOCK_SPLIT_SLEW)
+}
+if { [env_var_exists_and_non_empty MACRO_CLOCK_OFFSET] } {
+  ::clock_tree::attach_macro_clocks $::env(MACRO_CLOCK_OFFSET)
+} else {
+  ::clock_tree::attach_macro_clocks
+}
 estimate_parasitics -placement
 
 # a block's own step after the tree, such as balancing against its partitions
@@ -23,6 +34,20 @@ if { [info procs ::clock_tree::after_tree] ne "" } {
 
 repair_timing_helper
 ::clock_tree::mend_hold $::env(HOLD_BUF_CELL) [expr { $::env(HOLD_SLACK_MARGIN) / 2.0 }] 12
+
+# test ports
+# Every mode holds the test ports by case analysis, so repair passes their
+# nets by, while the tree moved clock gates away from the test enable's
+# buffers. Those nets are repaired once more with the case analysis lifted.
+if { $::env(SCAN_CHAINS) > 0 } {
+  set test_ports [get_ports [list $::env(SCAN_ENABLE) $::env(CLOCK_GATE_TEST_ENABLE)]]
+  unset_case_analysis $test_ports
+  set_input_delay -clock [lindex [all_clocks] 0] 0 $test_ports
+  repair_design
+  read_sdc $::env(CLOSURE_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

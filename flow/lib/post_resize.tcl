@@ -27,6 +27,30 @@ if { $::env(SCAN_CHAINS) > 0 } {
     }
   }
 
+  # The same holds for a scan input port whose net reaches a flop directly.
+  set skipped $test_ports
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skipped [get_full_name $source]
+    }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [lsearch -exact $skipped [$bterm getName]] >= 0 } {
+      continue
+    }
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+      if { ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+        set unbuffered 1
+      }
+    }
+    if { $unbuffered } {
+      insert_buffer -net [$net getName] -buffer_cell $::env(TEST_PORT_BUFFER) \
+        -buffer_name [regsub -all {\W} [$bterm getName] _]_port -net_name [regsub -all {\W} [$bterm getName] _]_buffered
+    }
+  }
+
   unset_case_analysis [get_ports $test_ports]
   set_input_delay -clock [lindex [all_clocks] 0] 0 [get_ports $test_ports]
   repair_design

@@ -26,7 +26,7 @@ foreach { net offset } $offsets {
     }
   }
   if { [llength $straps] == 0 } {
-    utl::error FLW 970 "$net has no M9 straps"
+    utl::error FLW 975 "$net has no M9 straps"
   }
   set points {}
   for { set x [expr { $pitch / 2 + $offset }] } { $x < $width } { set x [expr { $x + $pitch }] } {

@@ -103,6 +103,21 @@ namespace eval ::engine_clock {
     }
     utl::info FLW 956 "slice trunk built from [$gate getName] on x = [ord::dbu_to_microns $x] um"
 
+    # The gate stands by the clock port, about 300 um below the trunk's
+    # centre, and alone it drove that wire to the root with 341 ps of slew at
+    # TT. Repeaters at most 100 um apart carry the clock up to the root.
+    lassign [centre [$gate findITerm GCLK]] gate_x gate_y
+    set length [ord::dbu_to_microns [expr { abs($x - $gate_x) + abs($middle - $gate_y) }]]
+    set repeaters [expr { int(ceil($length / 100.0)) - 1 }]
+    set load [$root findITerm A]
+    for { set step $repeaters } { $step >= 1 } { incr step -1 } {
+      set share [expr { double($step) / ($repeaters + 1) }]
+      set repeater [insert $net [list $load] [expr { round($gate_x + $share * ($x - $gate_x)) }] \
+        [expr { round($gate_y + $share * ($middle - $gate_y)) }] trunk_feed_$step]
+      set load [$repeater findITerm A]
+    }
+    utl::info FLW 961 [format "%d repeaters over the %.0f um from the trunk gate to the root" $repeaters $length]
+
     # The RTL's gate is the smallest, and here it drives the whole trunk.
     variable trunk_gate
     $gate swapMaster [[ord::get_db] findMaster $trunk_gate]

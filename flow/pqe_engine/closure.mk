@@ -14,6 +14,15 @@ export CTS_CLUSTER_DIAMETER = 30
 export CTS_BUF_DISTANCE = 60
 export SETUP_SLACK_MARGIN = 5
 
+# Even so, 110 crossbar registers saw 126 ps of clock slew at TT once routed,
+# against 60, and routed slews ran up to 1.7 times the placement estimate.
+# Clock nets whose estimate exceeds 50 ps at SS are split.
+export CLOCK_SPLIT_SLEW = 50
+
+# Clock nets are routed on M4-M7, the layers that the tree was built for.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route.tcl
+export CLOCK_ROUTING_LAYERS = M4-M7
+
 # finishing
 # The slices' layout refers to the register file, for which the kit has no
 # layout, so the merge is allowed to leave it empty.

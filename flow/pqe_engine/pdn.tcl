@@ -5,9 +5,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bumps
 # VDD and VSS each reach the engine at bumps 50 um apart. M8 and M9 repeat at
-# a quarter of that, so straps of its own rail run under every bump.
+# an eighth of that, so three straps of each rail run under a 16 um pad.
 set bump_pitch 50.0
-set mesh_pitch [expr {$bump_pitch / 4}]
+set mesh_pitch [expr {$bump_pitch / 8}]
 
 # engine grid
 define_pdn_grid -name engine -voltage_domains CORE -pins M9
@@ -27,6 +27,24 @@ add_pdn_connect -grid engine -layers {M7 M8}
 add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch 0.114
 
 # slices
-# The slices bring their supply up to M5 straps, which the M6 straps cross.
-define_pdn_grid -macro -cells pqe_slice -name slices -voltage_domains CORE
+# The slices bring their supply up to M5 straps, 5.4 um apart, which are their
+# pins. The IR analysis draws a slice's whole current from the midpoints of
+# those straps, 70.2 um above the slice's lower edge, so a VDD and VSS pair of
+# M6 straps straddles that line and each M7 strap runs 0.3 um beside the pin of
+# its rail. The pins sit 1.38 (VSS) and 1.572 um (VDD) from the slice's left
+# edge, and mirrored slices need their own M7 offsets.
+define_pdn_grid -macro -cells pqe_slice -orient {R0 MX} -name slices -voltage_domains CORE
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.888
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.076 \
+  -starts_with GROUND
 add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
+
+define_pdn_grid -macro -cells pqe_slice -orient {MY R180} -name slices_mirrored -voltage_domains CORE
+add_pdn_stripe -grid slices_mirrored -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.888
+add_pdn_stripe -grid slices_mirrored -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 2.444 \
+  -starts_with POWER
+add_pdn_connect -grid slices_mirrored -layers {M5 M6}
+add_pdn_connect -grid slices_mirrored -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices_mirrored -layers {M7 M8}

@@ -10,12 +10,30 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # 385 ps of slew at SS across the slice.
 export CTS_BUF_DISTANCE = 60
 
+# Routed clock nets showed about 1.7 times the slew that placement estimates
+# gave them, so nets are split above 150 ps estimated to stay under the
+# 320 ps limit.
+export CLOCK_SPLIT_SLEW = 150
+
+# After global routing the free registers came up to 140 ps behind those
+# behind clock gates, which launch the SRAM addresses, so the SRAM clocks are
+# set 40 ps ahead of the registers' mean.
+export MACRO_CLOCK_OFFSET = -40
+
 # A 15 ps hold margin took about 7,700 hold buffers, which crowded the
-# spine-edge pins past routing; 5 ps took 2,200.
-export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 5
+# spine-edge pins past routing, and 5 ps took 2,200. With 5 ps, sign-off
+# read setup 22 ps and hold 43 ps worse than the flow, the hold mostly from
+# an SRAM clock that hung on a register leaf. Hold inside the slice also
+# reads 4 to 6 ps worse in flat timing. A setup margin of 25 ps could not be
+# reached after global routing, and there it kept hold repair from adding
+# buffers.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 15
 
 # routing
+# Clock nets are routed on M4-M5, the layers that the tree was built for.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route.tcl
+export CLOCK_ROUTING_LAYERS = M4-M5
 export SKIP_REPORT_METRICS = 1
 
 # finishing

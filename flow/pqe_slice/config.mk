@@ -67,6 +67,11 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/post_global_place.tcl
+
+# Slews came out up to 14% over the limit once routed (68 pins at SS), so
+# repair aims 20% under it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export POST_RESIZE_TCL = $(FLOW_LIB)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/post_detail_place.tcl
 
