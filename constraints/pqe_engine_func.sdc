@@ -38,10 +38,8 @@ set_output_delay {*}$core -max 400 $fetch_outputs
 set_output_delay {*}$core -min 0 $fetch_outputs
 
 # scan ports
-# scan_in[0] is timed with the register port below
-set core_scan_inputs [get_ports {scan_in[*]} -filter {name != scan_in[0]}]
-set_input_delay {*}$core -max 500 $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
+set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # scan_in feeds only scan inputs, which capture while scan_en is 1, so with
@@ -62,10 +60,6 @@ set_input_delay {*}$reg -max 2500 $reg_inputs
 set_input_delay {*}$reg -min 0 $reg_inputs
 set_output_delay {*}$reg -max 2500 $reg_outputs
 set_output_delay {*}$reg -min 0 $reg_outputs
-# The stitcher orders the smaller clock domain first, so chain 0 starts on
-# register port flops and its scan input takes the reg_clk budget.
-set_input_delay {*}$reg -max 2500 [get_ports {scan_in[0]}]
-set_input_delay {*}$reg -min 0 [get_ports {scan_in[0]}]
 
 # resets
 # an input delay of 0 gives each reset an arrival, and the bound below times it

@@ -32,7 +32,7 @@ set_load 10 [all_outputs]
 
 # core_clk ports
 set core [at_mean_arrival core_clk]
-set core_inputs [concat $fetch_inputs [get_ports {scan_in[*]} -filter {name != scan_in[0]}]]
+set core_inputs [concat $fetch_inputs [get_ports {scan_in[*]}]]
 set core_outputs [concat $fetch_outputs [get_ports {scan_out[*]}]]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -41,9 +41,6 @@ set_output_delay {*}$core -min 0 $core_outputs
 
 # reg_clk ports
 set reg [at_mean_arrival reg_clk]
-# The stitcher orders the smaller clock domain first, so chain 0 starts on
-# register port flops and its scan input takes the reg_clk budget.
-set reg_inputs [concat $reg_inputs [get_ports {scan_in[0]}]]
 set_input_delay {*}$reg -max 4000 $reg_inputs
 set_input_delay {*}$reg -min 0 $reg_inputs
 set_output_delay {*}$reg -max 4000 $reg_outputs

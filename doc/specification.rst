@@ -541,7 +541,8 @@ which join the slice's pins to the mesh. Mirrored slices get their own M7
 offsets. Each rail is fed at bumps on a 50 um square pitch, the VDD bumps at
 (25 + 50i, 25 + 50j) um from the die's origin and the VSS bumps 25 um to the
 right of them. A bump's pad is 16 um wide, so three M9 straps of its rail run
-under it, and the sign-off IR analysis feeds the rail at each of them. Note
+under it, and the sign-off IR analysis feeds the rail at each of them, 252
+VDD and 216 VSS feed points in all. Note
 that the analysis draws a slice's whole current from the midpoints of its M5
 pins, so the M6 and M7 straps over the slices are sized for that rather than
 for the spread current of the real slice. The static drop limit of 3% a rail is
