@@ -125,3 +125,29 @@ spacing fault on a copy of run R2 and ran the router alone; it too began
 with track assignment on all 106,519 vertical wires and was stopped after
 nine minutes. The ECO stage stays off the path to the GDS until its route
 touches only the changed nets.
+
+E6, engine from the slice of run R4
+-----------------------------------
+
+E6 rebuilt the engine from synthesis against the final views of the slice's
+run R4 (insertion 296.8 ps at SS, 204.9 ps at FF), with the changes that
+sign-off S3 called for: repeaters between the trunk gate and the trunk's
+root (two over 272 um), split clock nets above 50 ps estimated slew, a
+repair of the test port nets after the tree, a port buffer on every scan
+input, clock nets on M4 to M7, and the grid with M6 and M7 straps over the
+slices and a 6.25 um mesh on M8 and M9. After the tree the spine's
+registers were 4.4 ps (SS) ahead of the slices' registers::
+
+    [INFO FLW-0961] 2 repeaters over the 272 um from the trunk gate to the root
+    [INFO FLW-0958] spine registers 4.4 ps (SS) and 4.7 ps (FF) before the slices' registers
+
+The tree stage read -14.8 ps of setup and +8.9 ps of hold at FF. After
+global routing and repair, setup was -42.7 ps at the slices' fetch_rsp_data
+inputs (56 endpoints) and hold met its 10 ps margin; there was no overflow.
+Detailed routing took 49 minutes and ended with no violation.
+
+Sign-off S5 ran on E6 with the committed constraints, in which scan_in[0]
+keeps the core_clk budget (a reg_clk budget had been in place while E6 was
+laid out, and was withdrawn because the early sign-off of the synthesized
+netlist then found a reg_clk to core_clk path without a bound). Its figures
+are in ``runs/signoff.csv`` and its misses in ``signoff/pending``.

@@ -250,6 +250,16 @@ parasitics, are in ``runs/signoff.csv``.
      - 1
      - 24,102 after the tree
      - Slice clock tree after sign-off S2
+   * - E6
+     - ``pqe_engine``, from R4's views, new grid, trunk repeaters
+     - detailed routing, fill and GDS
+     - -25.6 (sign-off S5)
+     - -823.1 (sign-off S5)
+     - -25.1 (sign-off S5)
+     - 0
+     - 0 (router)
+     - 25,784 after the tree
+     - Engine to GDS
 
 The bench figures come from ``signoff run signoff/pqe_engine.toml --only
 bench`` at a probe queue depth of 64 (run B2): 5,192 probes per thousand

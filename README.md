@@ -11,7 +11,8 @@ seven SRAM macros.
 
 The design is **not signed off**. Both levels are routed to GDS at full size
 at 1.0 GHz from one make, with scan chains at both levels, and the sign-off
-command has run in full at each level (runs S2 and S3, commit 41db220). The
+command has run in full on the slice (run S4, from layout R4) and on the
+engine built from that slice's final views (run S5, from layout E6). The
 RTL is frozen, and the engine die is 347.76 x 602.64 um (0.2096 mm2), derived
 in the specification. Every miss stands in `signoff/pending`, the runs in
 `runs/runs.rst`, and the sign-off command's own figures in `runs/signoff.csv`.
@@ -20,35 +21,38 @@ in the specification. Every miss stands in `signoff/pending`, the runs in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | WNS >= 0 | slice -30.1 ps; engine -60.4 ps (sign-off, extracted); flat -221.9 ps | S2, S3, flat timing (commit 41db220) |
-| Hold at FF | WNS >= 0 | slice -38.4 ps (estimate, SRAM address pins); engine -43.5 ps in func, -691.0 ps at SS in shift | S2, S3 |
+| Core clock, setup at SS | WNS >= 0 | slice +3.7 ps; engine -25.6 ps (sign-off, extracted); flat timing not rerun on this pass | S4, S5 (commit of this pass) |
+| Hold at FF | WNS >= 0 | slice -25.8 ps (estimate, SRAM address pins); engine -25.1 ps at FF and -31.4 ps at SS, in both modes | S4, S5 |
 | Sustained probe rate | >= 4 probes a cycle | 5.192 (model: 6.49 on a large graph, 5.33 on the 32K graph) | bench `test=workload`, runs B2 and S2 |
 | Parent lookup | <= 8 cycles, same for every slice | 7 and 7 | bench `test=workload`, runs B2 and S2 |
-| SLVT share | <= 35% of cells | slice 5.3%, engine top 7.1% (final netlists) | `make vt-share` after R2 and R3 |
-| Slice utilization | 54% at RTL freeze | 53.2% placed, 56.5% final | C6, S2 |
+| SLVT share | <= 35% of cells | slice 5.3%, engine top 7.1% (final netlists) | `make vt-share` on R2 and R3, not rerun on R4 and E6 |
+| Slice utilization | 54% at RTL freeze | 53.2% placed, 56.3% after the tree | C6, R4 |
 | Channels between slice rows | <= 12 um | 4.32 um | engine floorplan |
 | Slice fetch insertion | <= 350 ps at SS | 264 to 270 ps mean, 287.4 ps max | flat timing |
 | Coverage | >= 90% lines and branches | slice 100% and 100%; engine 98.9% and 98.0% | S2, S3, and CI |
 | Four-state reset check | no control output unknown | pass | `tests/fourstate/run.sh` |
-| Scan shift simulation | every chain flushes | slice 2 chains of 2,031; engine 16 chains of 2,369 or 2,370, one lockup latch | `make scan-sim` on the final netlists |
-| Idle power | <= 15% of full load | 8.3% (estimate, SRAM power left out) | `make idle-power` on the final netlists |
-| Static IR drop | 1% slice, 2% engine | slice 0.58%; engine 5.31% | S2, S3 |
-| Routing | no violation | slice 1 (M4 spacing); engine 0 | R2, R3 |
-| DRC, LVS | pass | slice pass; engine 2 M5 DRC markers, 2 LVS shorts | S2, S3 |
+| Scan shift simulation | every chain flushes | slice 2 chains of 2,031; engine 16 chains of 2,369 or 2,370, one lockup latch | `make scan-sim` on R2 and R3, not rerun on R4 and E6 |
+| Idle power | <= 15% of full load | 8.3% (estimate, SRAM power left out) | `make idle-power` on R2 and R3, not rerun on R4 and E6 |
+| Static IR drop | 1% slice, 2% engine | slice 0.44%; engine 1.19% (VDD) and 1.32% (VSS), fed at 252 and 216 bump points | S4, S5 |
+| Routing | no violation | slice 1 (M4 spacing, the same place in R2 and R4); engine 0 | R4, E6 |
+| DRC, LVS | pass | slice pass; engine LVS pass, DRC of S5 not finished (S3: 2 M5 markers) | S4, S5 |
 
 Figures that rest on the SRAM macros' timing or power are estimates, because
 the kit gives those macros a typical view only.
 
 ## Open items
 
-- Timing at both levels, in the flow's margins and in the engine's balance
-  against slice views from the clock tree stage rather than the final ones.
-- The gate-level runs stop on RTL assertions that are checked before the
-  first reset has reached them; the fix changes the RTL after freeze.
-- The engine's IR drop, its two LVS shorts, and clock slew on the crossbar's
-  gated tree at both levels.
+- Timing at both levels: hold at the slice's visited SRAM address and at the
+  engine's status registers, setup on the engine's fetch inputs into the
+  slices.
+- The slice's visited pipeline port registers arrive up to 74 ps after the
+  mean, and one scan enable net in each level breaks the slew limit.
+- The scan stitcher starts chain 0 in the register port's clock domain and
+  changes domain right after the register reset synchronizer's first stage.
 - The ECO stage on a routed database is written but does not work yet: its
   detailed route starts over on every net.
+- Flat timing and the project's own checks have not been rerun on the final
+  netlists of this pass.
 - The spine synthesizes to about 23,700 cells, against an estimate of 15,000
   in the plan. The locked size limit of the top level is met.
 - The throughput model turns a level around in 26 cycles plus the fetch
