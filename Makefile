@@ -39,9 +39,9 @@ $(1)_LOGS = $$($(1)_WORK)/logs/asap7/$(1)/base
 $(1)_REPORTS = $$($(1)_WORK)/reports/asap7/$(1)/base
 $(1)_ORFS = $$(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$$($(1)_WORK) $$($(1)_ORFS_ARGS)
 $(1)_SYNTH_INPUTS = flow/$(1)/config.mk flow/$(1)/rules.mk flow/lib/synth.tcl
-$(1)_CLOSURE_SCRIPTS = $$(wildcard flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/lib/clock.tcl flow/lib/post_cts.tcl flow/lib/route.tcl)
+$(1)_CLOSURE_SCRIPTS = $$(wildcard flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/lib/clock.tcl flow/lib/post_cts.tcl flow/lib/route.tcl flow/lib/post_global_route.tcl)
 $(1)_REPORT_SCRIPTS = $$(wildcard flow/$(1)/image.tcl flow/$(1)/bumps.tcl flow/$(1)/slice_views.tcl \
-  flow/lib/save_image.tcl flow/lib/check_mode.tcl flow/lib/views.tcl flow/lib/eco.tcl)
+  flow/lib/save_image.tcl flow/lib/check_mode.tcl flow/lib/views.tcl flow/lib/mode_sdc.tcl flow/lib/eco.tcl)
 $(1)_LAYOUT_INPUTS = $$(filter-out $$($(1)_CLOSURE_SCRIPTS) $$($(1)_REPORT_SCRIPTS),$$(wildcard flow/$(1)/*.tcl flow/lib/*.tcl)) \
   $$(wildcard constraints/$(1)_*.sdc)
 $(1)_CLOSURE_INPUTS = flow/$(1)/closure.mk $$($(1)_CLOSURE_SCRIPTS)
@@ -140,7 +140,16 @@ SIGNOFF = signoff run -j $(NUM_CORES)
 CI_GROUPS = lock,design,bench,coverage,mutants
 
 .PHONY: test model-test bench-slice bench-engine early-slice early-engine fourstate
-test: model-test bench-slice bench-engine ci-place check-floorplan-selftest flow-checks-selftest early-slice early-engine fourstate vt-share-selftest idle-power-selftest
+# The checks that need no layout run beside the slice placement, and those
+# that read the placed slice or the engine's netlist run after it. Each
+# placement and synthesis is made once.
+CI_JOBS = 6
+CI_BESIDE_PLACE = model-test bench-slice bench-engine fourstate vt-share-selftest idle-power-selftest
+CI_AFTER_PLACE = check-floorplan-selftest flow-checks-selftest early-slice early-engine
+
+test:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-place $(CI_BESIDE_PLACE)
+	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_AFTER_PLACE)
 
 model-test:
 	$(PYTHON) -m pytest tests/model -q

@@ -390,14 +390,26 @@ chain inverts at every flop. ``scan_out`` shows the last flop of a chain,
 which is read only in shift mode, so the functional constraints cut setup to
 it and keep its hold check.
 
-The engine's 75 ``reg_clk`` flops come first in the serpentine, ahead of the
-``core_clk`` flops, so that only chain 0 changes clock domain, once. A lockup
-latch (DLLx1, transparent while ``reg_clk`` is low) stands at that change.
-Both shift clocks rise together at the pins, but the ``core_clk`` tree
-reaches the spine's flops about 700 ps later than the ``reg_clk`` tree
-reaches its own, which the latch's half period covers. ``scan_en`` and
-``test_mode`` get a port buffer and a buffer tree at both levels, and every
-``scan_out`` a port buffer.
+The engine's 75 ``reg_clk`` flops come last in the serpentine, behind the
+``core_clk`` flops, so that every chain starts in the ``core_clk`` domain
+and every ``scan_in`` keeps the ``core_clk`` input budget. Only the last
+segment of the order changes domain. A lockup latch (DLLx1, transparent
+while the launching clock is low) stands where it passes from ``core_clk``
+to ``reg_clk``, and another where its ``reg_clk`` flops enter the slice's
+chain. Both shift clocks rise together at the pins, but the ``core_clk``
+tree reaches the spine's flops about 700 ps later than the ``reg_clk`` tree
+reaches its own, which the latch's half period covers. A segment never ends
+on a synchronizer's flop, because the lockup latch, slice chain or
+``scan_out`` behind it would then read the synchronizer's first stage in
+another domain. The stitcher puts the nearest other flop of the same domain
+in that place.
+
+``scan_en`` and ``test_mode`` get a port buffer and a buffer tree at both
+levels. The tree is built after placement by grouping the loads by place,
+at most 24 to a buffer, each buffer at the centre of its loads, and is
+repaired again after global routing with the global router's parasitics. A
+repair buffer had been left 50 um from its 30 loads at 660 ps of slew.
+Every ``scan_out`` has a port buffer placed at its port.
 
 RTL files
 ---------
@@ -507,7 +519,11 @@ Inside a slice, the macros stand in a band along the bottom edge in data-flow
 order: the two frontier FIFOs in one column at the fetch edge, the four
 parent arrays in two back-to-back pairs in the middle, and the visited bitmap
 at the spine edge. Pairs are mirrored so that two pin edges share one
-channel, and each macro's wrapper logic is placed in its channel. The logic
+channel, and each macro's wrapper logic is placed in its channel. The two
+FIFOs stand 2.16 um apart, which with the 1.08 um halos leaves no row
+between them. Abutted, the read data pin at the top of the lower FIFO and
+the bottom pin of the upper one left the router no legal M4 access, and the
+same spacing fault was found there in two routed slices. The logic
 band runs along the top edge. Fetch pins are on the left edge above the FIFO
 column and every other pin is on the right edge, with ``core_clk`` at the
 same place on every slice (y = 70.188 um).
@@ -566,12 +582,31 @@ group that lies more than 30 um away.
 
 The fetch link's registers stand on the outer edge, across the slice from
 the clock pin, and the tree reaches them about 100 ps after the mean. After
-the tree they move to a branch of their own, and the registers behind a
+the tree they move to branches of their own, and the registers behind a
 clock gate move with their gate to a second branch. Each branch is a buffer
 fed from the ancestor net of its old leaf, at the place along that net where
-its registers' mean arrival at SS comes closest to 30 ps ahead of the mean
-of all registers, among the places where their clock slew stays under 50 ps
-and their mean within 40 ps of the registers' mean.
+its registers' mean arrival at SS comes closest to its target, among the
+places where their clock slew stays under 50 ps and their mean within 40 ps
+of the registers' mean. The request output registers aim 30 ps ahead of the
+mean of all registers, which the output budget gains. The response input
+registers aim at the mean, because an early capture takes the same time
+from the input budget, which counts from the mean.
+
+Every other port register whose clock arrives more than 25 ps from the mean
+after the tree moves in the same way, in groups of about twelve by place,
+to branches aimed at the mean. The port skew limit is 50 ps, and the
+visited pipeline's spine-edge registers had come 74 ps late on deep leaves.
+
+Once every branch hangs on the tree, a clock net with 12 loads or more
+spread over more than 100 um (half perimeter) is split by place in the same
+way. The tree's root net had come to carry the seven SRAM buffers and the
+port branches, 438 um of wire after global routing, and its far pins came
+about 150 ps later than the placement estimate had shown.
+
+After global routing the flow repairs the clock leaves again with the
+global router's parasitics. A clock buffer whose loads see more than 70 ps
+of slew at SS there takes the next larger buffer, since one leaf that the
+placement estimate passed read 61.5 ps at TT against the limit of 60 ps.
 
 At the engine the slice trunk is built by the flow, not by the tree builder.
 The trunk gate is an ICGx5 on the clock port. Through repeaters at most

@@ -74,3 +74,7 @@ max = 8
 figure = "lookup_cycles_spread"
 value = "bench_lookup_cycles_max - bench_lookup_cycles_min"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 209575

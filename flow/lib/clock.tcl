@@ -1,8 +1,11 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
 namespace eval ::clock_tree {
   variable detached {}
   variable held {}
   variable gates {}
   variable hold_count 0
+  variable split_count 0
 
   # The tree builder was seen to leave one clock gate's clock pin
   # unconnected. The gates are noted before the tree is built, and a gate
@@ -114,15 +117,6 @@ namespace eval ::clock_tree {
     utl::info FLW 940 "[llength $detached] macro clock pins taken off the clock net."
   }
 
-  proc centre { iterm } {
-    lassign [$iterm getAvgXY] found x y
-    if { !$found } {
-      set box [[$iterm getInst] getBBox]
-      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    }
-    return [list $x $y]
-  }
 
   # Leaf nets of the register tree below a root net, reached through tree
   # buffers only, so that a pin behind a clock gate is never chosen.
@@ -237,7 +231,26 @@ namespace eval ::clock_tree {
   # (ps, slow corner) has its loads split into groups of about four by
   # location, each behind a buffer of the driver's kind at the group's
   # centre. Nets into partitions are left to their own balance.
-  proc split_clock_nets { limit } {
+  #
+  # With wide_loads > 0, a net of at least that many loads spread over more
+  # than wide_span (um, half perimeter) is split as well. Global routing
+  # put 438 um of wire on the register tree's root net once the SRAM and
+  # port branches hung on it, and its far pins came 150 ps later than the
+  # placement estimate of that net had shown.
+  proc span { iterms } {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [centre $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    return [ord::dbu_to_microns [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]]
+  }
+
+  proc split_clock_nets { limit { wide_loads 0 } { wide_span 0.0 } } {
+    variable split_count
     set block [ord::get_db_block]
     set count 0
     foreach net [$block getNets] {
@@ -265,7 +278,10 @@ namespace eval ::clock_tree {
           set worst [expr { max($worst, $slew) }]
         }
       }
-      if { $worst <= $limit || [llength $loads] < 2 } {
+      if { [llength $loads] < 2 } {
+        continue
+      }
+      if { $worst <= $limit && !($wide_loads > 0 && [llength $loads] >= $wide_loads && [span $loads] > $wide_span) } {
         continue
       }
       set groups [expr { min([llength $loads], max(2, ([llength $loads] + 3) / 4)) }]
@@ -286,7 +302,8 @@ namespace eval ::clock_tree {
           set x [expr { ($x + $driver_x) / 2 }]
           set y [expr { ($y + $driver_y) / 2 }]
         }
-        set name split_[incr count]_[$net getName]
+        incr count
+        set name split_[incr split_count]_[$net getName]
         set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -311,87 +328,102 @@ namespace eval ::clock_tree {
     return $count
   }
 
-  # k-means on pin locations, seeded along the longer side of their box
-  proc location_groups { iterms count } {
-    set points {}
-    foreach iterm $iterms {
-      lappend points [centre $iterm]
-    }
-    set xs [lmap point $points { lindex $point 0 }]
-    set ys [lmap point $points { lindex $point 1 }]
-    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
-    set order [lsort -real -indices [lmap point $points { lindex $point $axis }]]
-    set seeds {}
-    for { set i 0 } { $i < $count } { incr i } {
-      lappend seeds [lindex $points [lindex $order [expr { ($i * [llength $points] + [llength $points] / 2) / $count }]]]
-    }
-    for { set round 0 } { $round < 20 } { incr round } {
-      set members [lrepeat $count {}]
-      for { set index 0 } { $index < [llength $points] } { incr index } {
-        lassign [lindex $points $index] x y
-        set best 0
-        set best_distance -1
-        for { set k 0 } { $k < $count } { incr k } {
-          lassign [lindex $seeds $k] seed_x seed_y
-          set distance [expr { abs($x - $seed_x) + abs($y - $seed_y) }]
-          if { $best_distance < 0 || $distance < $best_distance } {
-            set best $k
-            set best_distance $distance
-          }
-        }
-        lset members $best [concat [lindex $members $best] $index]
-      }
-      set seeds [lmap group $members seed $seeds {
-        if { [llength $group] == 0 } {
-          set seed
-        } else {
-          list [expr { [tcl::mathop::+ {*}[lmap i $group { lindex $points $i 0 }]] / [llength $group] }] \
-               [expr { [tcl::mathop::+ {*}[lmap i $group { lindex $points $i 1 }]] / [llength $group] }]
-        }
-      }]
-    }
-    set result {}
-    foreach group $members {
-      if { [llength $group] > 0 } {
-        lappend result [lmap i $group { lindex $iterms $i }]
-      }
-    }
-    return $result
-  }
 
   # repair_timing can leave hold misses where a path ends at a partition's
-  # pin, whose hold time comes from its timing model. Each round puts one
-  # delay buffer in front of every endpoint that still misses hold at the
-  # fast corner, as long as its setup slack at the slow corner can pay for
-  # the buffer.
-  proc mend_hold { cell margin rounds { setup_reserve 40.0 } } {
+  # pin, whose hold time comes from its timing model, and it stops where
+  # the endpoint's setup slack cannot pay for a buffer there. Each round puts
+  # one delay buffer on every path that still misses hold at either
+  # corner, at the pin nearest its end whose worst setup path at the slow
+  # corner can pay for the buffer. Where the endpoint is shared with a long
+  # path, that delays only the short branch.
+  proc mend_hold { cell margin rounds { setup_reserve 40.0 } { parasitics placement } } {
     for { set round 0 } { $round < $rounds } { incr round } {
-      # path ends are read before the next search, which frees them
-      set missing {}
-      foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1] {
-        if { [get_property $path slack] < $margin } {
-          lappend missing [get_property [get_property $path endpoint] full_name]
+      # path points are read before the next search, which frees them
+      set candidates {}
+      foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1] {
+        if { [get_property $path slack] >= $margin } {
+          continue
+        }
+        set pins {}
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if { [get_property $pin direction] eq "input" && ![$pin is_top_level_port] } {
+            lappend pins [get_full_name $pin]
+          }
+        }
+        lappend candidates [lreverse $pins]
+      }
+      set targets {}
+      set blocked 0
+      foreach pins $candidates {
+        set target ""
+        foreach pin $pins {
+          set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins $pin]] 0] slack]
+          if { $setup eq "" || $setup >= $setup_reserve } {
+            set target $pin
+            break
+          }
+        }
+        if { $target eq "" } {
+          incr blocked
+        } else {
+          lappend targets $target
         }
       }
-      set pins {}
-      foreach pin [lsort -unique $missing] {
-        set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $pin]] 0] slack]
-        if { $setup eq "" || $setup >= $setup_reserve } {
-          lappend pins $pin
+      set targets [lsort -unique $targets]
+      if { [llength $targets] == 0 } {
+        if { $blocked > 0 } {
+          utl::warn FLW 981 "hold round $round: $blocked paths miss hold with no pin that setup can pay for"
         }
-      }
-      if { [llength $pins] == 0 } {
         return
       }
-      foreach pin [lsort -unique $pins] {
+      foreach pin $targets {
         set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-        set name hold_[incr ::clock_tree::hold_count]
+        set name hold_[string map {_routing ""} $parasitics]_[incr ::clock_tree::hold_count]
         insert_buffer -net $net -load_pins [list $pin] -buffer_cell $cell -buffer_name $name -net_name ${name}_net
       }
-      estimate_parasitics -placement
-      utl::info FLW 946 "hold round $round: [llength [lsort -unique $pins]] endpoints given a delay buffer"
+      estimate_parasitics -$parasitics
+      utl::info FLW 946 "hold round $round: [llength $targets] paths given a delay buffer, $blocked left for want of setup slack"
     }
+  }
+
+  # A clock buffer whose loads see more than limit (ps, slow corner) of
+  # slew takes the next larger buffer of its family, at most twice.
+  proc size_leaves { limit } {
+    set sizes { x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24 }
+    set db [ord::get_db]
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+      if { [$net getSigType] ne "CLOCK" } {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![regexp {^BUF(x[0-9]+f?)(_.*)$} [[[$driver getInst] getMaster] getName] -> size suffix] } {
+        continue
+      }
+      for { set step 0 } { $step < 2 } { incr step } {
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+          if { [$iterm isInputSignal] } {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if { $pin ne "" } {
+              set worst [expr { max($worst, [get_property $pin slew_max]) }]
+            }
+          }
+        }
+        set next [lindex $sizes [expr { [lsearch -exact $sizes $size] + 1 }]]
+        set master [$db findMaster BUF$next$suffix]
+        if { $worst <= $limit || $next eq "" || $master eq "NULL" } {
+          break
+        }
+        [$driver getInst] swapMaster $master
+        utl::info FLW 983 [format "%s: %.1f ps at its loads, driver %s now BUF%s" [$net getName] $worst \
+          [[$driver getInst] getName] $next]
+        set size $next
+        incr count
+      }
+    }
+    return $count
   }
 
   # mean clock arrival of a list of clock pins at one corner, in ps

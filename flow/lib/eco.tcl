@@ -214,6 +214,25 @@ dict for { name net } $touched {
 utl::info FLW 984 "[dict size $touched] nets changed, $rerouted of them still had wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
+# The router takes every net that has guides for a net to route, and the
+# routed database keeps the guides of every net, so a detailed route on it
+# assigned tracks to all nets again. Only the changed nets keep theirs.
+set ::saved_guides [dict create]
+set cleared 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL" } {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set ::saved_guides [$net getName] $guides
+    $net clearGuides
+    incr cleared
+  }
+}
+utl::info FLW 991 "guides cleared on $cleared routed nets that did not change"
+
 # detailed routing
 # The router can stop with DRT-1231 on a pin of a net that was not touched,
 # whose access changed beside a new cell. Its wires are removed and the
@@ -243,6 +262,12 @@ proc route_changes { arguments } {
       set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
       if { [$net getWire] ne "NULL" } {
         odb::dbWire_destroy [$net getWire]
+      }
+      if { [dict exists $::saved_guides [$net getName]] } {
+        foreach guide [dict get $::saved_guides [$net getName]] {
+          lassign $guide layer x0 y0 x1 y1
+          odb::dbGuide_create $net $layer [odb::Rect $x0 $y0 $x1 $y1]
+        }
       }
       utl::warn FLW 985 "$pin has no access point, net [$net getName] is routed again"
     }

@@ -32,6 +32,11 @@ if { [info procs ::clock_tree::after_tree] ne "" } {
   estimate_parasitics -placement
 }
 
+# wide nets, once every branch hangs on the tree
+if { [env_var_exists_and_non_empty CLOCK_WIDE_LOADS] } {
+  ::clock_tree::split_clock_nets $::env(CLOCK_SPLIT_SLEW) $::env(CLOCK_WIDE_LOADS) $::env(CLOCK_WIDE_SPAN)
+}
+
 repair_timing_helper
 ::clock_tree::mend_hold $::env(HOLD_BUF_CELL) [expr { $::env(HOLD_SLACK_MARGIN) / 2.0 }] 12
 

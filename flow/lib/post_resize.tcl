@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] test_tree.tcl]
 
 # test ports
 # The functional constraints hold scan_en and test_mode at 0, so the port
@@ -7,9 +8,15 @@ source [file join [file dirname [info script]] reports.tcl]
 # buffer tree, and the constraints are read again afterwards.
 if { $::env(SCAN_CHAINS) > 0 } {
   set test_ports [list $::env(SCAN_ENABLE) $::env(CLOCK_GATE_TEST_ENABLE)]
+  set test_nets {}
   foreach name $test_ports {
-    insert_buffer -net $name -buffer_cell $::env(TEST_PORT_BUFFER) \
-      -buffer_name ${name}_port -net_name ${name}_buffered
+    set buffer [sta::sta_to_db_inst [insert_buffer -net $name -buffer_cell $::env(TEST_PORT_BUFFER) \
+      -buffer_name ${name}_port -net_name ${name}_buffered]]
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend test_nets [[$iterm getNet] getName]
+      }
+    }
   }
 
   # The stitcher joins a scan output port that the RTL tied low to the last
@@ -22,8 +29,14 @@ if { $::env(SCAN_CHAINS) > 0 } {
     }
     set driver [$net getFirstOutput]
     if { $driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      insert_buffer -net [$net getName] -buffer_cell $::env(TEST_PORT_BUFFER) \
-        -buffer_name [regsub -all {\W} [$bterm getName] _]_port -net_name [regsub -all {\W} [$bterm getName] _]_driver
+      set buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] -buffer_cell $::env(TEST_PORT_BUFFER) \
+        -buffer_name [regsub -all {\W} [$bterm getName] _]_port -net_name [regsub -all {\W} [$bterm getName] _]_driver]]
+      # at the port, so that the long wire is on the buffer's input side
+      set core [[ord::get_db_block] getCoreArea]
+      set box [$bterm getBBox]
+      set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+      set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+      $buffer setLocation $x $y
     }
   }
 
@@ -51,8 +64,12 @@ if { $::env(SCAN_CHAINS) > 0 } {
     }
   }
 
+  foreach net $test_nets {
+    ::test_tree::build $net $::env(TEST_PORT_BUFFER) $::env(TEST_TREE_FANOUT)
+  }
   unset_case_analysis [get_ports $test_ports]
   set_input_delay -clock [lindex [all_clocks] 0] 0 [get_ports $test_ports]
+  estimate_parasitics -placement
   repair_design
   read_sdc $::env(CLOSURE_SDC)
   estimate_parasitics -placement

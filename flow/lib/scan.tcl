@@ -270,6 +270,15 @@ namespace eval ::scan {
     return [lindex $found 0]
   }
 
+  proc sync_flop { name patterns } {
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        return 1
+      }
+    }
+    return 0
+  }
+
   # A latch that is transparent while the launching clock is low holds the
   # launched bit through the high phase, which covers the capture clock's
   # later arrival in the other domain.
@@ -344,8 +353,10 @@ namespace eval ::scan {
     }
     set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]]
 
-    # smallest domain first, each in serpentine order
-    set domains [dict keys [lsort -stride 2 -index 1 -integer [lsort -stride 2 -index 0 $sizes]]]
+    # Largest domain first, each in serpentine order, so that every chain
+    # starts in the main clock's domain and its scan input keeps that clock's
+    # input budget.
+    set domains [dict keys [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $sizes]]]
     set ordered {}
     foreach domain $domains {
       foreach flop $flops {
@@ -355,6 +366,43 @@ namespace eval ::scan {
       }
     }
     set flops $ordered
+
+    # A segment never ends on a synchronizer's flop, since the lockup latch,
+    # the next chain or the scan output behind it would read the first stage
+    # as a crossing. Such a flop trades places with the nearest earlier flop
+    # of its own domain and chain.
+    set sync_patterns [expr { [info exists ::env(SCAN_SYNC_FLOPS)] ? $::env(SCAN_SYNC_FLOPS) : "" }]
+    set ends {}
+    for { set chain 0 } { $chain < $chains } { incr chain } {
+      set first [expr { $chain * $count / $chains }]
+      set last [expr { ($chain + 1) * $count / $chains - 1 }]
+      for { set i $first } { $i < $last } { incr i } {
+        if { [lindex $flops $i 4] ne [lindex $flops [expr { $i + 1 }] 4] } {
+          lappend ends [list $first $i]
+        }
+      }
+      lappend ends [list $first $last]
+      if { [lindex $flops $first 4] ne [lindex $domains 0] } {
+        utl::error FLW 978 "chain segment $chain would start in [lindex $flops $first 4], not in [lindex $domains 0]"
+      }
+    }
+    foreach end $ends {
+      lassign $end first i
+      set domain [lindex $flops $i 4]
+      set j $i
+      while { $j >= $first && [lindex $flops $j 4] eq $domain && [sync_flop [lindex $flops $j 2] $sync_patterns] } {
+        incr j -1
+      }
+      if { $j < $first || [lindex $flops $j 4] ne $domain } {
+        utl::error FLW 979 "the $domain segment ending at [lindex $flops $i 2] holds only synchronizer flops"
+      }
+      if { $j != $i } {
+        set moved [lindex $flops $i]
+        lset flops $i [lindex $flops $j]
+        lset flops $j $moved
+        utl::info FLW 980 "[lindex $flops $i 2] ends its segment in place of the synchronizer flop [lindex $moved 2]"
+      }
+    }
 
     set block_domains {}
     if { $through_blocks } {

@@ -53,11 +53,13 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = 16
 export SCAN_ENABLE = scan_en
 export TEST_PORT_BUFFER = BUFx4_ASAP7_75t_R
+export TEST_TREE_FANOUT = 24
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 export SCAN_CELL_MAP = DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_ \
   DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_ DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_SYNC_FLOPS = *_sync.*
 export SCAN_SKIP_CELLS = ICG* $(SCAN_LOCKUP_CELL)
 export SCAN_BAND_HEIGHT = 10.8
 export SCAN_THROUGH_BLOCKS = 1
@@ -69,6 +71,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_LIB)/post_floorplan.tcl
 # about 90 ps of the fetch inputs' 400 ps at SS.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_R
 export PLACE_DENSITY = 0.55
+
+# Routed slews came out over the limit at 23 pins in run S5, as they had in
+# the slice before it took the same margins, so repair aims 20% under it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/post_global_place.tcl

@@ -63,7 +63,7 @@ pqe_engine-bumps: pqe_engine-floorplan
 EXTRA_TARGETS += pqe_engine-bumps
 
 # hand-off views of the engine: GDS, LEF, Liberty at every corner, netlist,
-# SPEF and SDC, from its final database
+# SPEF, and the SDC of each mode, from its final database
 ENGINE_HANDOFF = $(pqe_engine_WORK)/handoff
 ENGINE_HANDOFF_CORNERS = slow typical fast
 
@@ -79,9 +79,16 @@ pqe_engine-handoff: pqe_engine-final
 	    VIEW_EXTRA_LIBS_TYPICAL=$(SLICE_VIEWS_DIR)/pqe_slice_typical.lib \
 	    VIEW_EXTRA_LIBS_FAST=$(SLICE_VIEWS_DIR)/pqe_slice_fast.lib; \
 	done
+	@set -e; for mode in $(pqe_engine_MODES); do \
+	  $(pqe_engine_ORFS) run RUN_SCRIPT=flow/lib/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
+	    LOG_DIR=$(ENGINE_HANDOFF)/logs VIEW_MODE=$$mode VIEWS_DIR=$(ENGINE_HANDOFF) \
+	    VIEW_ODB=$(pqe_engine_RESULTS)/6_final.odb VIEW_SPEF=$(pqe_engine_RESULTS)/6_final.spef \
+	    VIEW_SDC=constraints/pqe_engine_$$mode.sdc VIEW_EXTRA_LIBS_SLOW=$(SLICE_VIEWS_DIR)/pqe_slice_slow.lib; \
+	done
 	cp $(pqe_engine_RESULTS)/6_final.gds $(ENGINE_HANDOFF)/pqe_engine.gds
 	$(PYTHON) flow/lib/check_logs.py $(ENGINE_HANDOFF)/logs
 	@for view in pqe_engine.gds pqe_engine.lef pqe_engine.v pqe_engine.spef pqe_engine.sdc \
+	  $(foreach mode,$(pqe_engine_MODES),pqe_engine_$(mode).sdc) \
 	  $(foreach corner,$(ENGINE_HANDOFF_CORNERS),pqe_engine_$(corner).lib); do \
 	  test -s $(ENGINE_HANDOFF)/$$view || { echo "missing view $$view"; exit 1; }; done
 

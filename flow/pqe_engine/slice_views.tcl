@@ -39,6 +39,30 @@ set channel [open $views/pqe_slice_$corner.latency w]
 puts $channel [format %.1f [mean_clock_arrival core_clk]]
 close $channel
 
+# The bloated obstructions stop at the core, 2.16 um inside the top and
+# bottom edges, and the engine routed M5 in that strip next to the slice's
+# own M5, which only the GDS showed (a 24 nm spacing). The routing layers are
+# blocked over the whole outline.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/pqe_slice.lef
+  set die [[ord::get_db_block] getDieArea]
+  set outline [format "RECT  %.3f %.3f %.3f %.3f ;" [ord::dbu_to_microns [$die xMin]] \
+    [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set channel [open $views/pqe_slice.lef]
+  set text [read $channel]
+  close $channel
+  set first [string first "\n  OBS\n" $text]
+  set last [string first "\n  END\n" $text $first]
+  set obstructions [string range $text $first $last]
+  set blocked 0
+  for {set layer 1} {$layer <= 5} {incr layer} {
+    incr blocked [regsub "(LAYER M$layer ;\\s+)RECT\[^;\]*;" $obstructions "\\1$outline" obstructions]
+  }
+  set text [string replace $text $first $last $obstructions]
+  if {$first < 0 || $last < 0 || $blocked != 5} {
+    utl::error FLW 984 "the slice abstract has $blocked of 5 routing layer obstructions"
+  }
+  set channel [open $views/pqe_slice.lef w]
+  puts -nonewline $channel $text
+  close $channel
 }

@@ -20,6 +20,13 @@ export CLOCK_SPLIT_SLEW = 150
 # set 40 ps ahead of the registers' mean.
 export MACRO_CLOCK_OFFSET = -40
 
+# The placement estimate missed most of the wire delay on the tree's root
+# net, which global routing gave 438 um once the SRAM and port branches hung
+# on it. Nets of 12 loads or more over more than 100 um are split by place
+# after the branches are made.
+export CLOCK_WIDE_LOADS = 12
+export CLOCK_WIDE_SPAN = 100
+
 # A 15 ps hold margin took about 7,700 hold buffers, which crowded the
 # spine-edge pins past routing, and 5 ps took 2,200. With 5 ps, sign-off
 # read setup 22 ps and hold 43 ps worse than the flow, the hold mostly from
@@ -34,6 +41,13 @@ export SETUP_SLACK_MARGIN = 15
 # Clock nets are routed on M4-M5, the layers that the tree was built for.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route.tcl
 export CLOCK_ROUTING_LAYERS = M4-M5
+
+# After global routing the test nets and the clock leaves are repaired again
+# with its parasitics, and hold with them. A clock leaf whose loads see over
+# 70 ps of slew at SS there takes a larger buffer, since 61.5 ps at TT
+# against 60 was read at sign-off on a leaf the placement estimate passed.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/post_global_route.tcl
+export CLOCK_LEAF_SLEW = 70
 export SKIP_REPORT_METRICS = 1
 
 # finishing

@@ -43,7 +43,7 @@ foreach column $::slice::band {
     $inst setPlacementStatus FIRM
     puts [format "  %-32s %-20s %s at %.3f %.3f" [$inst getName] $name $orient \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set y [expr { $y + [$master getHeight] }]
+    set y [expr { $y + [$master getHeight] + [ord::microns_to_dbu $::slice::stack_gap] }]
   }
   set x [expr { $x + [$master getWidth] }]
 }

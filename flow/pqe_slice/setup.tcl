@@ -23,6 +23,11 @@ namespace eval ::slice {
   variable escape_share 0.5
   variable track_use 0.5
 
+  # Stacked macros stand one grid step apart. Abutted, the top read data pin
+  # of the lower FIFO and the bottom pin of the upper one left the router no
+  # legal M4 access, and the same spacing fault came back at that corner.
+  variable stack_gap 2.16
+
   # macro band along the bottom edge, from the fetch side to the spine side:
   # {master count orientation} for a column, channel for a logic channel
   variable band {
@@ -115,12 +120,17 @@ namespace eval ::slice {
     return $width
   }
 
+  proc stack_height { name count } {
+    variable stack_gap
+    return [expr { $count * [ord::dbu_to_microns [[master $name] getHeight]] + ($count - 1) * $stack_gap }]
+  }
+
   # height of one macro column of the band, by its index among the columns
   proc column_height { index } {
     variable band
     set columns [lsearch -all -inline -not -exact $band channel]
     lassign [lindex $columns $index] name count
-    return [expr { $count * [ord::dbu_to_microns [[master $name] getHeight]] }]
+    return [stack_height $name $count]
   }
 
   proc band_height { } {
@@ -129,7 +139,7 @@ namespace eval ::slice {
     foreach column $band {
       if { $column ne "channel" } {
         lassign $column name count
-        set height [expr { max($height, $count * [ord::dbu_to_microns [[master $name] getHeight]]) }]
+        set height [expr { max($height, [stack_height $name $count]) }]
       }
     }
     return $height
