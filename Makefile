@@ -13,7 +13,9 @@ ifneq ($(wildcard .git),)
 $(shell $(PYTHON) scripts/restore_mtimes.py build/input_mtimes.txt)
 endif
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS's own rules are not safe under -j, so each block's flow runs serially
+# even when make test runs its checks side by side.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys)
 

@@ -339,10 +339,12 @@ is in reset. The minimum core reset covers both with margin. The core
 accepts its first access 16 ``core_clk`` cycles after ``core_rst_n`` rises,
 and a start accepted then runs normally.
 
-While the core is in reset, the register port stays live. An access that is
-open when the core enters reset, or that arrives while it is in reset, is
-acknowledged with read data 0 and without effect, and sets
-``access_dropped``. A write whose acknowledge the controller has seen took
+While the core is in reset, the register port stays live. An access that
+the core has not yet served when it enters reset, or that arrives while it
+is in reset, is acknowledged with read data 0 and without effect, and sets
+``access_dropped``. An access that the core served before its reset
+reached the register side (up to 4 ``reg_clk`` cycles) is acknowledged
+normally. A write whose acknowledge the controller has seen took
 effect exactly once. Read data is held in a ``reg_clk`` register from
 before ``reg_ack`` rises until ``reg_ack`` falls, so a core reset cannot
 change it.

@@ -129,7 +129,9 @@ module pqe_engine_tb;
 
   bit bench_started = 0;
   bit access_open = 0;
+  bit access_at_once = 0;
   int access_cycles = 0;
+  realtime request_rise_time = 0;
   realtime ack_time = 0;
   int reg_reset_cycles = 0;
 
@@ -189,7 +191,10 @@ module pqe_engine_tb;
     int cycles;
     read_data = 0;
     completed = 0;
-    @(negedge reg_clk);
+    // an access at once raises reg_req in the same time step, between clock edges
+    if (!access_at_once || reg_rst_n !== 1'b1 || reg_ack !== 1'b0)
+      @(negedge reg_clk);
+    access_at_once = 0;
     while (reg_rst_n !== 1'b1 || reg_ack !== 1'b0)
       @(negedge reg_clk);
 
@@ -202,6 +207,7 @@ module pqe_engine_tb;
     reg_wdata = data;
     reg_req = 1;
     access_open = 1;
+    request_rise_time = $realtime;
 
     cycles = 0;
     forever begin
@@ -268,10 +274,12 @@ module pqe_engine_tb;
 
   // resets
 
+  realtime core_assert_time = 0;
   realtime core_release_time = 0;
 
   task automatic core_reset(input int cycles);
     core_rst_n = 0;
+    core_assert_time = $realtime;
     abort_seen = 0;
     #(cycles * core_period_ns);
     core_rst_n = 1;
@@ -1653,6 +1661,548 @@ module pqe_engine_tb;
     run_query(s, t);
   endtask
 
+  // resets across whole transfers, first accesses after a release, and resets from random states
+
+  localparam int TRANSFER_SWEEP = 60;
+  localparam int RESET_SEEN_REG_CYCLES = 4;
+  localparam int RANDOM_RESET_ROUNDS = 40;
+  localparam int KIND_CORE = 0;
+  localparam int KIND_REG = 1;
+  localparam int KIND_BOTH = 2;
+
+  // raises reg_req in the current time step, which the caller places just after a release
+  task automatic access_now(input bit write, input int address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit completed);
+    realtime call_time;
+    call_time = $realtime;
+    access_at_once = 1;
+    reg_access(write, address, data, read_data, completed);
+    bench_check(request_rise_time == call_time,
+                $sformatf("access meant for the first cycle after a release started %.2f ns late", request_rise_time - call_time));
+  endtask
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      KIND_CORE: return "core";
+      KIND_REG: return "register";
+      default: return "both";
+    endcase
+  endfunction
+
+  // both resets at their minimum lengths, the register reset reg_offset core cycles after the core reset
+  task automatic minimum_resets(input int kind, input real reg_offset);
+    fork
+      if (kind != KIND_REG) begin
+        if (kind == KIND_BOTH && reg_offset < 0)
+          #(-reg_offset * core_period_ns);
+        core_reset(CORE_RESET_MIN);
+      end
+      if (kind != KIND_CORE) begin
+        if (kind == KIND_BOTH && reg_offset > 0)
+          #(reg_offset * core_period_ns);
+        reg_reset(REG_RESET_MIN);
+      end
+    join
+  endtask
+
+  realtime answer_in_core_reset_most = 0;
+
+  // An access open in a core reset is acknowledged, normally if the core had served it
+  // and dropped otherwise, once the register side has seen the reset. That takes at most
+  // 4 reg_clk cycles, one more raises reg_ack, and the bench samples half a cycle later.
+  task automatic check_answer_in_core_reset(input string name, input realtime request_time, input realtime answer_time);
+    realtime open_time;
+    open_time = request_time > core_assert_time ? request_time : core_assert_time;
+    if (answer_time > core_assert_time && answer_time - open_time > answer_in_core_reset_most)
+      answer_in_core_reset_most = answer_time - open_time;
+    if (answer_time > core_assert_time)
+      bench_check(answer_time - open_time <= (RESET_SEEN_REG_CYCLES + 1.5) * reg_period_ns,
+                  $sformatf("%s: acknowledged %.1f ns after the access was open in the core reset", name, answer_time - open_time));
+  endtask
+
+  // One reset case from the state the caller has set up: an access of access_kind
+  // (-1 none, 0 read ID, 1 read SOURCE, 2 write SOURCE, 3 write TARGET) is open,
+  // the resets start delay core cycles after its request, and the first access
+  // follows in the first cycle after the last release.
+  task automatic reset_case(input int kind, input bit running, input int access_kind, input real delay,
+                            input real reg_offset, input logic [31:0] source_value, input logic [31:0] target_value);
+    logic [31:0] status_before;
+    logic [31:0] hops_before;
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [31:0] status;
+    logic [31:0] new_value;
+    logic [31:0] expected;
+    bit completed;
+    bit first_completed;
+    bit write;
+    bit core_up;
+    int address;
+    int result;
+    realtime interrupted_request_time;
+    realtime interrupted_ack_time;
+    string name;
+
+    name = $sformatf("%s reset, access %0d, delay %.2f, register offset %.2f", kind_name(kind), access_kind, delay, reg_offset);
+    if (!running) begin
+      reg_read_checked(REG_STATUS, status_before);
+      reg_read_checked(REG_HOPS, hops_before);
+    end
+    write = access_kind >= 2;
+    address = (access_kind == 0) ? REG_ID : (access_kind == 3 ? REG_TARGET : REG_SOURCE);
+    new_value = random_below(VERTICES);
+    data = 0;
+    completed = 0;
+
+    fork
+      if (access_kind >= 0)
+        reg_access(write, address, new_value, data, completed);
+      begin
+        if (access_kind >= 0)
+          @(posedge reg_req);
+        #(delay * core_period_ns);
+        minimum_resets(kind, reg_offset);
+      end
+    join
+    interrupted_request_time = request_rise_time;
+    interrupted_ack_time = ack_time;
+
+    // first access
+    access_now(0, REG_ID, 0, first, first_completed);
+    core_up = (kind == KIND_REG) || (request_rise_time - core_release_time >= CORE_READY_CYCLES * core_period_ns);
+    bench_check(first_completed, $sformatf("%s: first access did not complete", name));
+    if (core_up) begin
+      bench_check(first == ID_VALUE, $sformatf("%s: first access read ID as %h", name, first));
+      if (kind != KIND_CORE)
+        bench_check(access_cycles <= ACK_AFTER_REG_RESET,
+                    $sformatf("%s: first access took %0d reg_clk cycles", name, access_cycles));
+    end
+    else
+      bench_check(first == ID_VALUE || first == 0, $sformatf("%s: first access read ID as %h", name, first));
+
+    // the interrupted access
+    if (completed && kind != KIND_REG)
+      check_answer_in_core_reset(name, interrupted_request_time, interrupted_ack_time);
+    if (completed && !write) begin
+      expected = (access_kind == 0) ? ID_VALUE : source_value;
+      if (kind == KIND_REG)
+        bench_check(data == expected, $sformatf("%s: interrupted read returned %h, expected %h", name, data, expected));
+      else
+        bench_check(data == expected || data == 0,
+                    $sformatf("%s: interrupted read returned %h, expected %h or 0", name, data, expected));
+    end
+
+    if (kind != KIND_REG) begin
+      wait_core_ready();
+      reg_read_checked(REG_STATUS, status);
+      // the register reset clears what the interrupted access may have set
+      if (kind == KIND_BOTH)
+        bench_check(status[9] == (first == 0),
+                    $sformatf("%s: access_dropped %0d after a first access that read %h", name, status[9], first));
+      else if (first == 0)
+        bench_check(status[9] == 1, $sformatf("%s: first access returned 0 without access_dropped", name));
+      reg_write_checked(REG_STATUS, STATUS_CLEAR_FLAGS);
+      check_core_reset_values(0);
+    end
+    else begin
+      reg_read_checked(REG_STATUS, status);
+      bench_check(status[9] == 0, $sformatf("%s: access_dropped set after a register reset alone", name));
+      if (running) begin
+        wait_idle();
+        check_query(result);
+      end
+      else begin
+        bench_check(status[8:0] == status_before[8:0],
+                    $sformatf("%s: STATUS %h after the register reset, %h before", name, status, status_before));
+        expect_register(REG_HOPS, hops_before, $sformatf("%s: HOPS", name));
+      end
+      reg_read_checked(REG_SOURCE, data);
+      if (access_kind == 2)
+        bench_check(data == new_value || (!completed && data == source_value),
+                    $sformatf("%s: SOURCE %h after a write of %h (was %h, acknowledged %0d)", name, data, new_value, source_value, completed));
+      else
+        bench_check(data == source_value, $sformatf("%s: SOURCE %h, expected %h", name, data, source_value));
+      reg_read_checked(REG_TARGET, data);
+      if (access_kind == 3)
+        bench_check(data == new_value || (!completed && data == target_value),
+                    $sformatf("%s: TARGET %h after a write of %h (was %h, acknowledged %0d)", name, data, new_value, target_value, completed));
+      else
+        bench_check(data == target_value, $sformatf("%s: TARGET %h, expected %h", name, data, target_value));
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    int s;
+    int t;
+    int result;
+    int dropped_count;
+    int across_count;
+    int taken;
+    int first_most;
+    int answered_from;
+    int hops;
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [31:0] status;
+    logic [31:0] earlier_status;
+    logic [31:0] old_target;
+    logic [31:0] new_target;
+    logic [31:0] kept [10 + MAX_HOPS];
+    int kept_address [10 + MAX_HOPS];
+    int kept_count;
+    bit completed;
+    bit first_completed;
+    realtime across_most;
+    realtime access_time;
+    realtime release_due;
+    string name;
+
+    fetch_latency = 12;
+    graph_random(VERTICES, 0, 28);
+    pick_long_pair(s, t, 4);
+
+    // core reset in each core cycle of a whole access, past the fall of reg_ack
+    for (int access = 0; access < 3; access++) begin
+      name = access == 0 ? "read of ID" : (access == 1 ? "write of TARGET" : "start");
+      dropped_count = 0;
+      across_count = 0;
+      across_most = 0;
+      for (int k = 0; k < TRANSFER_SWEEP; k++) begin
+        if (access == 2)
+          load_operands(s, t);
+        reg_write_checked(REG_STATUS, STATUS_CLEAR_FLAGS);
+        request_log_clear();
+        fork
+          begin
+            case (access)
+              0: reg_access(0, REG_ID, 0, data, completed);
+              1: reg_access(1, REG_TARGET, 32'h1000 + k, data, completed);
+              default: reg_access(1, REG_CONTROL, CONTROL_START, data, completed);
+            endcase
+          end
+          begin
+            @(posedge reg_req);
+            #((k + 0.29) * core_period_ns);
+            core_reset(CORE_RESET_MIN);
+          end
+        join
+        access_time = ack_time;
+        check_answer_in_core_reset($sformatf("%s with core reset at cycle %0d", name, k), request_rise_time, access_time);
+        wait_core_ready();
+        // a write that slipped past the reset would have taken effect by now
+        wait_core_cycles(100);
+        reg_read_checked(REG_STATUS, status);
+        bench_check(completed, $sformatf("%s with core reset at cycle %0d did not complete", name, k));
+        bench_check(status[3:0] == 0,
+                    $sformatf("%s with core reset at cycle %0d: STATUS %h, expected idle and result none", name, k, status));
+        bench_check(request_log_count == 0,
+                    $sformatf("%s with core reset at cycle %0d: %0d fetch requests", name, k, request_log_count));
+        if (access_time < core_assert_time)
+          bench_check(status[9] == 0, $sformatf("%s acknowledged before the core reset at cycle %0d was dropped", name, k));
+        if (access == 0) begin
+          bench_check((data == ID_VALUE && status[9] == 0) || (data == 0 && status[9] == 1),
+                      $sformatf("read of ID with core reset at cycle %0d: data %h, access_dropped %0d", k, data, status[9]));
+          if (data == ID_VALUE && access_time > core_assert_time) begin
+            across_count++;
+            if (access_time - core_assert_time > across_most)
+              across_most = access_time - core_assert_time;
+          end
+        end
+        if (access == 1)
+          expect_register(REG_TARGET, 0, $sformatf("TARGET after a write with core reset at cycle %0d", k));
+        if (status[9])
+          dropped_count++;
+      end
+      $display("core reset across a %s: %0d of %0d dropped", name, dropped_count, TRANSFER_SWEEP);
+      if (access == 0)
+        $display("reads answered normally after core_rst_n fell: %0d, the latest %.1f ns after", across_count, across_most);
+    end
+    $display("accesses open in a core reset: acknowledged at most %.1f ns after they were open", answer_in_core_reset_most);
+
+    // register reset in each core cycle of a whole access, then an access in its first cycle
+    first_most = 0;
+    load_operands(s, t);
+    old_target = t;
+    for (int access = 0; access < 3; access++) begin
+      name = access == 0 ? "read of SOURCE" : (access == 1 ? "write of TARGET" : "start");
+      taken = 0;
+      for (int k = 0; k < TRANSFER_SWEEP; k += (access == 2 ? 2 : 1)) begin
+        new_target = 32'h1000 + k;
+        if (access == 2) begin
+          reg_read_checked(REG_STATUS, earlier_status);
+          model_query(s, t);
+          query_source = s;
+          query_target = t;
+          request_log_clear();
+          query_start_cycle = core_cycle;
+        end
+        fork
+          begin
+            case (access)
+              0: reg_access(0, REG_SOURCE, 0, data, completed);
+              1: reg_access(1, REG_TARGET, new_target, data, completed);
+              default: reg_access(1, REG_CONTROL, CONTROL_START, data, completed);
+            endcase
+          end
+          begin
+            @(posedge reg_req);
+            #((k + 0.29) * core_period_ns);
+            reg_reset(REG_RESET_MIN);
+          end
+        join
+        access_now(0, access == 0 ? REG_SOURCE : (access == 1 ? REG_TARGET : REG_STATUS), 0, first, first_completed);
+        if (access_cycles > first_most)
+          first_most = access_cycles;
+        bench_check(first_completed && access_cycles <= ACK_AFTER_REG_RESET,
+                    $sformatf("first access after a register reset at cycle %0d of a %s took %0d reg_clk cycles", k, name, access_cycles));
+        case (access)
+          0: begin
+            if (completed)
+              bench_check(data == s, $sformatf("read of SOURCE with register reset at cycle %0d returned %h", k, data));
+            bench_check(first == s, $sformatf("SOURCE reads %h after a register reset at cycle %0d of a read", first, k));
+          end
+          1: begin
+            bench_check(first == new_target || (!completed && first == old_target),
+                        $sformatf("TARGET reads %h after a register reset at cycle %0d of a write of %h (was %h, acknowledged %0d)",
+                                  first, k, new_target, old_target, completed));
+            wait_core_cycles(40);
+            expect_register(REG_TARGET, first, $sformatf("TARGET some cycles after the register reset at cycle %0d", k));
+            if (first == new_target)
+              taken++;
+            old_target = first;
+          end
+          default: begin
+            bench_check(first[8] == 0, $sformatf("start with register reset at cycle %0d set start_error", k));
+            if (completed)
+              bench_check(first[0] == 1, $sformatf("acknowledged start with register reset at cycle %0d is not running", k));
+            if (first[0] == 1) begin
+              taken++;
+              wait_idle();
+              check_query(result);
+            end
+            else begin
+              engine_idle = 1;
+              wait_core_cycles(300);
+              bench_check(request_log_count == 0,
+                          $sformatf("start with register reset at cycle %0d read as not running, then made %0d fetch requests", k, request_log_count));
+              bench_check(first[8:0] == earlier_status[8:0], $sformatf("STATUS %h after a start that was not taken, %h before", first, earlier_status));
+            end
+          end
+        endcase
+      end
+      if (access != 0)
+        $display("register reset across a %s: %0d took effect", name, taken);
+      if (access == 1)
+        reg_write_checked(REG_TARGET, t);
+    end
+    $display("first access in the first cycle after a register reset: acknowledged in at most %0d reg_clk cycles", first_most);
+
+    // reg_req held through a register reset is ignored
+    for (int round = 0; round < 2; round++) begin
+      reg_read_checked(REG_SOURCE, data);
+      reg_read_checked(REG_STATUS, earlier_status);
+      request_log_clear();
+      @(negedge reg_clk);
+      #(0.31 * core_period_ns);
+      release_due = $realtime + REG_RESET_MIN * reg_period_ns;
+      fork
+        reg_reset(REG_RESET_MIN);
+        begin
+          // the assertion needs two reg_clk edges to reach the port logic
+          repeat (3) @(negedge reg_clk);
+          reg_write = 1;
+          reg_addr = round == 0 ? REG_SOURCE : REG_CONTROL;
+          reg_wdata = round == 0 ? data ^ 32'h0155 : CONTROL_START;
+          reg_req = 1;
+          while ($realtime + reg_period_ns < release_due) begin
+            @(negedge reg_clk);
+            bench_check(reg_ack === 1'b0, "reg_ack high for a request held in the register reset");
+          end
+          reg_req = 0;
+        end
+      join
+      access_now(0, round == 0 ? REG_SOURCE : REG_STATUS, 0, first, first_completed);
+      bench_check(first_completed && access_cycles <= ACK_AFTER_REG_RESET,
+                  $sformatf("first access after a register reset with a held request took %0d reg_clk cycles", access_cycles));
+      if (round == 0)
+        bench_check(first == data, $sformatf("SOURCE %h after a write held in the register reset, %h before", first, data));
+      else begin
+        bench_check(first[8:0] == earlier_status[8:0], $sformatf("STATUS %h after a start held in the register reset, %h before", first, earlier_status));
+        wait_core_cycles(300);
+        bench_check(request_log_count == 0, "a start held in the register reset made fetch requests");
+      end
+    end
+
+    // a register reset clears access_dropped and keeps every core register
+    fork
+      core_reset(CORE_RESET_MIN);
+      begin
+        wait_core_cycles(20);
+        reg_access(0, REG_ID, 0, data, completed);
+      end
+    join
+    wait_core_ready();
+    bench_check(completed && data == 0, $sformatf("read of ID in the core reset returned %h", data));
+    pick_long_pair(s, t, 4);
+    run_query(s, t);
+    reg_read_checked(REG_HOPS, data);
+    hops = int'(data[6:0]);
+    kept_address[0] = REG_STATUS;
+    kept_address[1] = REG_SOURCE;
+    kept_address[2] = REG_TARGET;
+    kept_address[3] = REG_HOPS;
+    kept_address[4] = REG_LOOKUP_CYCLES;
+    kept_address[5] = REG_SEARCH_PROBES;
+    kept_address[6] = REG_SEARCH_CYCLES;
+    kept_address[7] = REG_SUSTAINED_PROBES;
+    kept_address[8] = REG_SUSTAINED_CYCLES;
+    kept_count = 9;
+    for (int i = 0; i <= hops; i++) begin
+      kept_address[kept_count] = REG_PATH + i;
+      kept_count++;
+    end
+    for (int i = 0; i < kept_count; i++)
+      reg_read_checked(kept_address[i], kept[i]);
+    bench_check(kept[0][9] == 1, "access_dropped not set before the register reset; test not effective");
+    @(negedge reg_clk);
+    #(0.43 * core_period_ns);
+    reg_reset(REG_RESET_MIN);
+    access_now(0, REG_STATUS, 0, first, first_completed);
+    bench_check(first_completed && access_cycles <= ACK_AFTER_REG_RESET,
+                $sformatf("first access after a register reset took %0d reg_clk cycles", access_cycles));
+    bench_check(first == (kept[0] & ~32'h200), $sformatf("STATUS %h after the register reset, %h before", first, kept[0]));
+    for (int i = 1; i < kept_count; i++)
+      expect_register(kept_address[i], kept[i], $sformatf("address %h after a register reset", kept_address[i]));
+
+    // accesses from 3 core cycles before to 20 after the core reset release
+    answered_from = -1;
+    for (int offset = -3; offset <= 20; offset++) begin
+      reg_write_checked(REG_STATUS, STATUS_CLEAR_FLAGS);
+      #(0.37 * core_period_ns);
+      fork
+        core_reset(CORE_RESET_MIN);
+        begin
+          #((CORE_RESET_MIN + offset + 0.1) * core_period_ns);
+          access_now(0, REG_ID, 0, data, completed);
+        end
+      join
+      if (offset < 0)
+        check_answer_in_core_reset($sformatf("read of ID %0d cycles before the core reset release", -offset), request_rise_time, ack_time);
+      wait_core_ready();
+      reg_read_checked(REG_STATUS, status);
+      bench_check(completed && ((data == ID_VALUE && status[9] == 0) || (data == 0 && status[9] == 1)),
+                  $sformatf("read of ID %0d cycles after the core reset release: data %h, access_dropped %0d", offset, data, status[9]));
+      if (offset < 0)
+        bench_check(data == 0, $sformatf("read of ID arriving %0d cycles before the core reset release was answered", -offset));
+      if (offset >= CORE_READY_CYCLES)
+        bench_check(data == ID_VALUE, $sformatf("read of ID %0d cycles after the core reset release was dropped", offset));
+      if (data == ID_VALUE && answered_from < 0)
+        answered_from = offset;
+    end
+    $display("reads of ID after the core reset release: answered from core cycle %0d on", answered_from);
+
+    // starts in the same cycles, from vertex 0 to itself because the reset clears SOURCE and TARGET
+    taken = 0;
+    for (int offset = 0; offset <= 20; offset += 2) begin
+      reg_write_checked(REG_STATUS, STATUS_CLEAR_FLAGS);
+      #(0.37 * core_period_ns);
+      model_query(0, 0);
+      query_source = 0;
+      query_target = 0;
+      request_log_clear();
+      fork
+        core_reset(CORE_RESET_MIN);
+        begin
+          #((CORE_RESET_MIN + offset + 0.1) * core_period_ns);
+          query_start_cycle = core_cycle;
+          access_now(1, REG_CONTROL, CONTROL_START, data, completed);
+        end
+      join
+      wait_core_ready();
+      reg_read_checked(REG_STATUS, status);
+      bench_check(completed, $sformatf("start %0d cycles after the core reset release did not complete", offset));
+      if (status[9]) begin
+        bench_check(status[3:0] == 0, $sformatf("dropped start %0d cycles after the core reset release: STATUS %h", offset, status));
+        engine_idle = 1;
+      end
+      else begin
+        wait_idle();
+        check_query(result);
+        bench_check(result == RESULT_PATH, $sformatf("start %0d cycles after the core reset release did not run", offset));
+        taken++;
+      end
+      if (offset >= CORE_READY_CYCLES)
+        bench_check(status[9] == 0, $sformatf("start %0d cycles after the core reset release was dropped", offset));
+    end
+
+    $display("starts after the core reset release: %0d of 11 ran", taken);
+
+    // both resets at their minimum lengths, at register offsets from -10 to 45 core cycles
+    for (int offset = -10; offset <= 45; offset += 5) begin
+      pick_long_pair(s, t, 4);
+      start_query(s, t);
+      wait_requests(20, 20000);
+      reset_case(KIND_BOTH, 1, 0, 3.29 + 0.2 * (offset + 10), offset + 0.13, s, t);
+      if (offset % 15 == 0) begin
+        pick_long_pair(s, t, 4);
+        run_query(s, t);
+      end
+    end
+  endtask
+
+  task automatic test_reset_random();
+    int s;
+    int t;
+    int kind;
+    int access_kind;
+    bit running;
+    real delay;
+    real reg_offset;
+    logic [31:0] source_value;
+    logic [31:0] target_value;
+    int kinds [3];
+
+    kinds = '{0, 0, 0};
+    graph_random(VERTICES, 0, 28);
+    for (int round = 0; round < RANDOM_RESET_ROUNDS; round++) begin
+      fetch_latency = random_range(2, 30);
+      fetch_stall_percent = random_below(3) == 0 ? random_range(5, 25) : 0;
+      fetch_ready_gap_percent = random_below(3) == 0 ? random_range(5, 25) : 0;
+      kind = random_below(3);
+      running = random_below(4) != 0;
+      access_kind = random_below(5) - 1;
+      delay = random_below(60) + 0.02 * random_below(50) + 0.01;
+      reg_offset = random_range(-10, 45) + 0.02 * random_below(50) + 0.01;
+      source_value = random_below(VERTICES);
+      target_value = random_below(VERTICES);
+      kinds[kind]++;
+
+      // random register and query state
+      if (random_below(2) == 0)
+        reg_write_checked(REG_LOOKUP_CYCLES, 0);
+      if (running) begin
+        pick_long_pair(s, t, 4);
+        start_query(s, t);
+        wait_core_cycles(random_below(1500));
+      end
+      else if (random_below(2) == 0)
+        run_query(random_below(VERTICES), random_below(VERTICES));
+      reg_write_checked(REG_SOURCE, source_value);
+      reg_write_checked(REG_TARGET, target_value);
+      $display("round %0d: %s reset, query %s, access %0d, delay %.2f, register offset %.2f, fetch latency %0d",
+               round, kind_name(kind), running ? "started" : "idle", access_kind, delay, reg_offset, fetch_latency);
+
+      reset_case(kind, running, access_kind, delay, reg_offset, source_value, target_value);
+      if (round % 2 == 1) begin
+        pick_long_pair(s, t, 4);
+        run_query(s, t);
+      end
+    end
+    fetch_stall_percent = 0;
+    fetch_ready_gap_percent = 0;
+    $display("random resets: %0d core, %0d register, %0d both", kinds[0], kinds[1], kinds[2]);
+  endtask
+
   // operand writes while a query runs
 
   task automatic test_operand_write();
@@ -1808,6 +2358,8 @@ module pqe_engine_tb;
     taken_clear();
     reg_phase_ns = 0.37 + 0.713 * (seed % 6);
     watchdog_ns = (test_name == "workload") ? 120000.0 : 80000.0;
+    if (test_name == "reset_sweep" || test_name == "reset_random")
+      watchdog_ns = 300000.0;
     watchdog_ns = watchdog_ns * core_period_ns;
     $display("test %0s seed %0d core period %.3f ns reg_clk phase %.3f ns", test_name, seed, core_period_ns, reg_phase_ns);
 
@@ -1855,6 +2407,8 @@ module pqe_engine_tb;
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "min_reset": test_min_reset();
+      "reset_sweep": test_reset_sweep();
+      "reset_random": test_reset_random();
       "operand_write": test_operand_write();
       "lookup": test_lookup();
       "stalls": test_stalls();
