@@ -73,9 +73,7 @@
       "+test=min_reset +seed=9",
       "+test=operand_write +seed=10",
       "+test=lookup +seed=11",
-      "+test=stalls +seed=12",
-      "+test=reset_sweep +seed=16",
-      "+test=reset_random +seed=17"
+      "+test=stalls +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

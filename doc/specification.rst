@@ -388,7 +388,9 @@ dropped otherwise. Either way the bench requires ``reg_ack`` within 5.5
 ``reg_clk`` cycles of the later of the fall of ``core_rst_n`` and the rise
 of ``reg_req``, which allows 4 cycles for the register side to see the
 reset, one for the acknowledge and half a cycle for the bench's sampling on
-the falling edge.
+the falling edge. Run ``min_reset`` 9 holds three parts: the directed
+minimum-length cases, a sweep of each reset over every cycle of a transfer
+(sweep), and 40 rounds from random states (rounds).
 
 .. list-table::
    :header-rows: 1
@@ -397,42 +399,42 @@ the falling edge.
      - Bench run
      - Checked
    * - core reset alone in a running query
-     - ``core_reset`` 7, ``min_reset`` 9, ``reset_random`` 17
+     - ``core_reset`` 7, ``min_reset`` 9 (rounds)
      - fetch request valid and response ready low from the eighth cycle of the reset, every core register at its reset value, ``access_dropped`` set by accesses in the reset, a normal query after it
    * - register reset alone in a running query, with an access open
-     - ``reg_reset`` 8, ``reset_random`` 17
+     - ``reg_reset`` 8, ``min_reset`` 9 (rounds)
      - the query ends with the reference result, ``SOURCE`` and ``TARGET`` hold the value of the last write that may have taken effect, ``access_dropped`` clear
    * - access in the first ``core_clk`` cycle after ``core_rst_n`` rises
-     - ``reset_sweep`` 16 (reads of ``ID`` from 3 cycles before to 20 after the release, starts from 0 to 20 after), ``min_reset`` 9 (writes of ``SOURCE`` from 6 before to 24 after)
+     - ``min_reset`` 9 (writes of ``SOURCE`` from 6 before to 24 after; sweep: reads of ``ID`` from 3 cycles before to 20 after the release, starts from 0 to 20 after)
      - answered with data, or with 0 and ``access_dropped``; dropped if it arrives in the reset; answered from cycle 16 on; a start that is taken returns a path
    * - access in the first ``reg_clk`` cycle after ``reg_rst_n`` rises
-     - ``reset_sweep`` 16, ``reset_random`` 17
+     - ``min_reset`` 9 (sweep, rounds)
      - acknowledged within 12 ``reg_clk`` cycles, with the value that the interrupted access left
    * - core reset at its minimum length alone
-     - ``core_reset`` 7, ``min_reset`` 9, ``reset_sweep`` 16, ``reset_random`` 17
+     - ``core_reset`` 7, ``min_reset`` 9 (all parts)
      - as for the core reset alone
    * - register reset at its minimum length alone
-     - ``reg_reset`` 8, ``min_reset`` 9, ``reset_sweep`` 16, ``reset_random`` 17
+     - ``reg_reset`` 8, ``min_reset`` 9 (all parts)
      - as for the register reset alone; ``reg_req`` held high in the reset is ignored; ``STATUS``, ``SOURCE``, ``TARGET``, ``HOPS``, ``LOOKUP_CYCLES``, the four counters and ``PATH`` are kept
    * - both resets at their minimum lengths together
-     - ``min_reset`` 9 (one overlap), ``reset_sweep`` 16 (register reset from 10 ``core_clk`` cycles before the core reset to 45 after, in steps of 5), ``reset_random`` 17
+     - ``min_reset`` 9 (one overlap; sweep: register reset from 10 ``core_clk`` cycles before the core reset to 45 after, in steps of 5; rounds)
      - core reset values, ``access_dropped`` set only by accesses after the register reset, the first access after the last release answered once the core has been out of reset for 16 cycles
    * - reset from a random state
-     - ``reset_random`` 17 (40 rounds of random reset kind, point in the query, open access and its phase, register contents and fetch timing), ``min_reset`` 9
+     - ``min_reset`` 9 (rounds: random reset kind, point in the query, open access and its phase, register contents and fetch timing)
      - all of the above for the kind of reset drawn
    * - core reset in each cycle of a read and of a write
-     - ``min_reset`` 9 (reads of ``ID`` and writes of ``SOURCE`` in each of 40 cycles from the request, reads of ``SOURCE`` in every third), ``reset_sweep`` 16 (reads of ``ID``, writes of ``TARGET`` and starts, 60 cycles from the request, past the fall of ``reg_ack``)
+     - ``min_reset`` 9 (reads of ``ID`` and writes of ``SOURCE`` in each of 40 cycles from the request, reads of ``SOURCE`` in every third; sweep: reads of ``ID``, writes of ``TARGET`` and starts, 60 cycles from the request, past the fall of ``reg_ack``)
      - read data ``ID`` or 0 with ``access_dropped``; an access acknowledged before the reset is not dropped; the 5.5-cycle bound above; no write or start takes effect after the release
    * - register reset in each cycle of a transfer
-     - ``reg_reset`` 8 (writes of ``SOURCE`` and starts, in steps of about half a ``reg_clk`` cycle until ``reg_ack`` rises), ``reset_sweep`` 16 (reads of ``SOURCE``, writes of ``TARGET`` and starts, each ``core_clk`` cycle for 60 cycles from the request)
+     - ``reg_reset`` 8 (writes of ``SOURCE`` and starts, in steps of about half a ``reg_clk`` cycle until ``reg_ack`` rises), ``min_reset`` 9 (sweep: reads of ``SOURCE``, writes of ``TARGET`` and starts, each ``core_clk`` cycle for 60 cycles from the request)
      - an acknowledged write took effect, any other at most once; no ``start_error``; the first access after the release sees the final outcome
 
 Power-up from an unknown state, with both resets at their minimum lengths, is
 covered by the four-state reset check on the gate netlist
 (``tests/fourstate/run.sh``) and not by a bench run. The bench drives
 ``reg_req`` high in a register reset only from its third ``reg_clk`` cycle,
-after the two synchronizer stages. With Verilator 5.046, run
-``+test=reset_sweep +seed=16`` acknowledged every access open in a core
+after the two synchronizer stages. With Verilator 5.046, the
+sweep of run ``min_reset`` 9 acknowledged every access open in a core
 reset within 23.7 ns of the later of the fall and the request, answered reads
 normally up to 18.7 ns after ``core_rst_n`` fell, answered reads of ``ID``
 from the eighth ``core_clk`` cycle after the release, and acknowledged the

@@ -106,10 +106,11 @@ if { $found ne $planned } {
 }
 rule "macro band order and orientation" $faults
 
-# band along the bottom edge, stacked without gaps, with channels at least
-# as wide as a tapped row and its halos between the pin edges
+# band along the bottom edge, stacked with the planned gap, with channels
+# at least as wide as a tapped row and its halos between the pin edges
 set faults {}
 set previous ""
+set stack_gap [ord::microns_to_dbu $::slice::stack_gap]
 foreach x [lsort -integer [dict keys $columns]] {
   set stack [lsort -command {apply {{a b} {expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] }}}} [dict get $columns $x]]
   set y [$core yMin]
@@ -117,7 +118,7 @@ foreach x [lsort -integer [dict keys $columns]] {
     if { [[$inst getBBox] yMin] != $y } {
       lappend faults "[$inst getName] at y [um [[$inst getBBox] yMin]], expected [um $y]"
     }
-    set y [[$inst getBBox] yMax]
+    set y [expr { [[$inst getBBox] yMax] + $stack_gap }]
   }
   set box [[lindex $stack 0] getBBox]
   if { $previous ne "" } {

@@ -2358,8 +2358,8 @@ module pqe_engine_tb;
     taken_clear();
     reg_phase_ns = 0.37 + 0.713 * (seed % 6);
     watchdog_ns = (test_name == "workload") ? 120000.0 : 80000.0;
-    if (test_name == "reset_sweep" || test_name == "reset_random")
-      watchdog_ns = 300000.0;
+    if (test_name == "min_reset")
+      watchdog_ns = 600000.0;
     watchdog_ns = watchdog_ns * core_period_ns;
     $display("test %0s seed %0d core period %.3f ns reg_clk phase %.3f ns", test_name, seed, core_period_ns, reg_phase_ns);
 
@@ -2406,9 +2406,11 @@ module pqe_engine_tb;
       "stale_parent": test_stale_parent();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
-      "min_reset": test_min_reset();
-      "reset_sweep": test_reset_sweep();
-      "reset_random": test_reset_random();
+      "min_reset": begin
+        test_min_reset();
+        test_reset_sweep();
+        test_reset_random();
+      end
       "operand_write": test_operand_write();
       "lookup": test_lookup();
       "stalls": test_stalls();

@@ -224,7 +224,8 @@ foreach net [$block getNets] {
     set guides {}
     foreach guide [$net getGuides] {
       set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     dict set ::saved_guides [$net getName] $guides
     $net clearGuides
@@ -265,8 +266,8 @@ proc route_changes { arguments } {
       }
       if { [dict exists $::saved_guides [$net getName]] } {
         foreach guide [dict get $::saved_guides [$net getName]] {
-          lassign $guide layer x0 y0 x1 y1
-          odb::dbGuide_create $net $layer [odb::Rect $x0 $y0 $x1 $y1]
+          lassign $guide layer via_layer congested x0 y0 x1 y1
+          odb::dbGuide_create $net $layer $via_layer [odb::Rect $x0 $y0 $x1 $y1] $congested
         }
       }
       utl::warn FLW 985 "$pin has no access point, net [$net getName] is routed again"
