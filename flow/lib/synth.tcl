@@ -3,6 +3,17 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Flat synthesis merged the spine's row registers, which hold equal values
+# for every row, so that one row's register fed a slice across the spine
+# (flat timing of runs R2 and R3, -221.9 ps at SS on lookup_req_index into
+# slice 3). The registers of the modules named are kept apart.
+if { [env_var_exists_and_non_empty SYNTH_KEEP_REGISTERS] } {
+  proc
+  foreach module $::env(SYNTH_KEEP_REGISTERS) {
+    setattr -set keep 1 $module/t:\$dff $module/t:\$adff $module/t:\$sdff $module/t:\$dffe
+  }
+}
+
 # generic synthesis, flat
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]

@@ -32,6 +32,7 @@ export SYNTH_SCRIPT = $(FLOW_LIB)/synth.tcl
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export SYNTH_KEEP_REGISTERS = pqe_row_register
 export ABC_AREA = 0
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R ENA:CLK:GCLK SE
 export CLOCK_GATE_MIN_FLOPS = 4
