@@ -8,9 +8,14 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # (flat timing of runs R2 and R3, -221.9 ps at SS on lookup_req_index into
 # slice 3). The registers of the modules named are kept apart.
 if { [env_var_exists_and_non_empty SYNTH_KEEP_REGISTERS] } {
-  proc
+  yosys proc
+  # the front end names each instance's module after the instance
   foreach module $::env(SYNTH_KEEP_REGISTERS) {
-    setattr -set keep 1 $module/t:\$dff $module/t:\$adff $module/t:\$sdff $module/t:\$dffe
+    set cells [tee -q -s result.string select -list ${module}*/t:\$dff]
+    if { [string trim $cells] eq "" } {
+      error "SYNTH_KEEP_REGISTERS: no registers found in $module"
+    }
+    setattr -set keep 1 ${module}*/t:\$dff
   }
 }
 
