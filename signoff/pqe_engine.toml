@@ -66,6 +66,12 @@ to = ["u_register_block.reg_rdata"]
 reason = "read data is held in core_clk registers while the acknowledge is high, and reg_clk captures it only after its synchronized acknowledge"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_lockup_1"]
+to = ["g_slice[*].u_slice.scan_in"]
+reason = "scan path only: the lockup latch behind the reg_clk flops of the last chain segment feeds the scan input of the slice chain that the segment continues into; the slice reads scan_in only while scan_en is 1, as its own equivalence proof with scan_en held at 0 shows, and in shift both clock ports carry the one shift clock"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage"]
@@ -88,4 +94,4 @@ reason = "no register has a writable bit above bit 14, so these write data bits 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches that the scan stitcher puts where a chain passes from reg_clk flops to core_clk flops, so that the shift path holds across the two clock trees"
+reason = "lockup latches that the scan stitcher puts where a chain passes between the reg_clk and core_clk flops, so that the shift path holds across the two clock trees"

@@ -388,40 +388,57 @@ namespace eval ::clock_tree {
   }
 
   # A clock buffer whose loads see more than limit (ps, slow corner) of
-  # slew takes the next larger buffer of its family, at most twice.
-  proc size_leaves { limit } {
+  # slew takes the next larger buffer of its family, at most twice. Nets
+  # into hardened blocks are left alone, since the trunk to them is
+  # balanced by hand. The parasitics are estimated again after each round,
+  # because a swapped master leaves them stale.
+  proc size_leaves { limit { parasitics global_routing } } {
     set sizes { x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24 }
     set db [ord::get_db]
     set count 0
-    foreach net [[ord::get_db_block] getNets] {
-      if { [$net getSigType] ne "CLOCK" } {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if { $driver eq "NULL" || ![regexp {^BUF(x[0-9]+f?)(_.*)$} [[[$driver getInst] getMaster] getName] -> size suffix] } {
-        continue
-      }
-      for { set step 0 } { $step < 2 } { incr step } {
+    for { set round 0 } { $round < 2 } { incr round } {
+      set swaps {}
+      foreach net [[ord::get_db_block] getNets] {
+        if { [$net getSigType] ne "CLOCK" } {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if { $driver eq "NULL" || ![regexp {^BUF(x[0-9]+f?)(_.*)$} [[[$driver getInst] getMaster] getName] -> size suffix] } {
+          continue
+        }
         set worst 0.0
+        set into_block 0
         foreach iterm [$net getITerms] {
-          if { [$iterm isInputSignal] } {
-            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            if { $pin ne "" } {
-              set worst [expr { max($worst, [get_property $pin slew_max]) }]
-            }
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          if { [[[$iterm getInst] getMaster] isBlock] } {
+            set into_block 1
+            break
+          }
+          set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          if { $pin ne "" } {
+            set worst [expr { max($worst, [get_property $pin slew_max]) }]
           }
         }
         set next [lindex $sizes [expr { [lsearch -exact $sizes $size] + 1 }]]
         set master [$db findMaster BUF$next$suffix]
-        if { $worst <= $limit || $next eq "" || $master eq "NULL" } {
-          break
+        if { $into_block || $worst <= $limit || $next eq "" || $master eq "NULL" } {
+          continue
         }
-        [$driver getInst] swapMaster $master
+        lappend swaps [list [$driver getInst] $master $net $worst $next]
+      }
+      if { [llength $swaps] == 0 } {
+        break
+      }
+      foreach swap $swaps {
+        lassign $swap inst master net worst next
+        $inst swapMaster $master
         utl::info FLW 983 [format "%s: %.1f ps at its loads, driver %s now BUF%s" [$net getName] $worst \
-          [[$driver getInst] getName] $next]
-        set size $next
+          [$inst getName] $next]
         incr count
       }
+      estimate_parasitics -$parasitics
     }
     return $count
   }

@@ -23,12 +23,11 @@ export CLOCK_SPLIT_SLEW = 50
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route.tcl
 export CLOCK_ROUTING_LAYERS = M4-M7
 
-# After global routing the test nets and the clock leaves are repaired again
-# with its parasitics, and hold with them. A clock leaf whose loads see over
-# 70 ps of slew at SS there takes a larger buffer, which keeps them under the
-# limit of 60 ps at TT.
+# After global routing the test nets are repaired again with its
+# parasitics, and hold with them. The clock leaves are not resized here:
+# the engine's clocks passed in run S5, and swapping a clock buffer inside
+# the incremental global route stopped the estimator (EST-0104).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/post_global_route.tcl
-export CLOCK_LEAF_SLEW = 70
 
 # finishing
 # The slices' layout refers to the register file, for which the kit has no
