@@ -40,7 +40,7 @@ it. Bench runs are named by their plusargs.
      - Six 16.72 um macros and one 8.36 um macro leave 26 um of a 135 um band for four pin channels, while about 1,556 macro signals and 1,500 wrapper flops need those channels.
      - high
      - Each macro's wrapper logic sits in its pin channel, so only a few dozen signals a macro reach the logic band. Channels are sized from pin and cell counts, and the slice may be wider at the same area.
-     - slice global route with no overflow on the designed floorplan (not yet run)
+     - slice global route on the designed floorplan: no overflow in runs R2, R4, C8 and R5 (23.3% of the M1 to M5 resources in R5), and R5 routed with no violation
    * - R6
      - A reverse search that fetches out-neighbors reports a path through an edge in the wrong direction, or no path where one exists.
      - medium
@@ -60,7 +60,7 @@ it. Bench runs are named by their plusargs.
      - Read from the clock root, the trunk and slice tree leave no room for the fetch output budget in the 570 ps after the 400 ps budget and uncertainty.
      - medium
      - Port budgets count from the mean arrival at the registers, which at the engine are the slice clock pins. The slice's own insertion delay to its fetch output registers is held to 350 ps at SS, and the slice's output budget is written from it.
-     - the slice's port budgets in its constraints; engine sign-off timing on ``fetch_`` outputs (not yet run)
+     - the slice's port budgets in its constraints; engine sign-off timing on ``fetch_`` ports: the outputs pass in runs S5 and S7, the response inputs miss by 25.6 ps (S5) and 12.7 ps (S7) because the spine's clock lags the slices' registers; flat timing gives the slices' insertion to their fetch registers as 340.5 to 345.3 ps on average at SS (R5 and E7)
    * - R10
      - A first synthesis below 20,000 cells would push the probe queue to 64 entries only to add cells.
      - medium
@@ -70,7 +70,7 @@ it. Bench runs are named by their plusargs.
      - A reset asserted asynchronously into synchronous-reset flops reaches some address and data flops of a register crossing before the clock edge and the request flop after it, so the core performs a corrupted write. The same holds for the clock gate enables.
      - high
      - Both reset synchronizers use flops without asynchronous clear, so assertion and release are synchronous, and no flop sees a reset change between its clock edges. The minimum reset lengths count the extra cycles.
-     - the crossing check of sign-off, which holds the raw resets to synchronizer chains (not yet run); the four-state reset simulation; bench run ``test=reg_reset``
+     - the crossing check of sign-off, which holds the raw resets to synchronizer chains: the reset entries pass in run S7 (in S5 the register reset's first stage also fed a scan lockup latch); the four-state reset simulation; bench run ``test=reg_reset``
    * - S2
      - A register request held high across a register reset is either performed twice or never acknowledged.
      - medium

@@ -713,7 +713,12 @@ change 60 ps before its mean arrival (``-min -60``), which covers the spine's
 balance between the corners. The slice's own insertion delay
 to its fetch registers is held to 350 ps at SS, which leaves 220 ps. Of that,
 the slice keeps 150 ps for clock-to-output and its own wire, and 70 ps is
-left for the engine's strip buffer and wire.
+left for the engine's strip buffer and wire. The response input registers
+capture on a branch aimed at the mean, so the slice's input budget of
+470 ps leaves the engine's strip the same 70 ps beyond the link's 400 ps.
+At the engine the budget counts from the mean of the engine's registers,
+so any lag of the spine's mean behind the slices' registers is taken from
+the strip's 70 ps.
 
 .. list-table::
    :header-rows: 1

@@ -260,6 +260,36 @@ parasitics, are in ``runs/signoff.csv``.
      - 0 (router)
      - 25,784 after the tree
      - Engine to GDS
+   * - C8
+     - ``pqe_slice``, closure trial
+     - global routing, stopped
+     - -13.9 (global routes)
+     - -62.4 (global routes)
+     - -35.7 (global routes)
+     - 0
+     - not run
+     - 26,643
+     - Closure pass after sign-off S4 and S5
+   * - R5
+     - ``pqe_slice``, closure changes
+     - detailed routing, fill and GDS
+     - +4.6 (sign-off S6)
+     - 0 (sign-off S6)
+     - -3.4 (sign-off S6)
+     - 0
+     - 0
+     - 24,257 after the tree
+     - Closure pass after sign-off S4 and S5
+   * - E7
+     - ``pqe_engine``, from R5's views, chains from core_clk, row registers kept
+     - detailed routing, fill and GDS
+     - -53.2 (sign-off S7)
+     - -268 (sign-off S7)
+     - -4.6 (sign-off S7)
+     - 0
+     - 0 (router)
+     - 26,258 after the tree
+     - Closure pass after sign-off S4 and S5
 
 The bench figures come from ``signoff run signoff/pqe_engine.toml --only
 bench`` at a probe queue depth of 64 (run B2): 5,192 probes per thousand

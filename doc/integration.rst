@@ -1,0 +1,276 @@
+Engine integration
+==================
+
+``pqe_engine`` is a hardened block of 347.76 x 602.64 um that answers
+shortest-path queries over eight fetch links, one for each of its eight
+``pqe_slice`` partitions, and one register port. The slices stand in two
+columns of four, with the spine (crossbar, query control, path walker and
+register block) between them and a control band along the bottom edge. The
+chip places 16 engines, each with its fetch unit beside its two side edges
+and its register port on the management controller. The block is not yet
+signed off (see Known limitations).
+
+Outline and pins
+----------------
+
+The origin is the lower left corner of the die, and every offset lies on the
+2.16 um grid of the specification, section Floorplan.
+
+==================  ================================  ======================
+Item                x (um)                            y (um)
+==================  ================================  ======================
+die                 0 to 347.76                       0 to 602.64
+core                2.16 to 345.60                    2.16 to 600.48
+fetch strips        2.16 to 6.48, 341.28 to 345.60    2.16 to 600.48
+slice columns       8.64 to 153.36, 194.40 to 339.12  25.92 to 600.48
+spine               155.52 to 192.24                  above the band
+control band        under the register port pins      2.16 to 23.76
+==================  ================================  ======================
+
+Each slice is 144.72 x 140.4 um, and the rows are 144.72 um apart with a
+4.32 um channel between them that carries wires only. Row ``r`` holds slice
+``r`` on the left in orientation R0 and slice ``r+4`` on the right in MY.
+The fetch link of slice ``s`` has 52 pins: ``fetch_req_valid[s]``,
+``fetch_req_ready[s]``, ``fetch_req_vertex[16s+15:16s]``,
+``fetch_rsp_valid[s]``, ``fetch_rsp_ready[s]`` and
+``fetch_rsp_data[32s+31:32s]``. The slice places them on its outer edge
+above its frontier FIFO column, from 87.24 um to 140.4 um above its lower
+edge, and each engine pin is placed on the M4 track nearest the height of
+its slice pin, the same for both slices of a row. The exact track of every
+pin is in the LEF abstract.
+
+===  ================  =================  ===============  ==================
+Row  Left edge (M4)    Right edge (M4)    Slice bottom y   Fetch pins y (um)
+===  ================  =================  ===============  ==================
+0    slice 0           slice 4            25.92            113.16 to 166.32
+1    slice 1           slice 5            170.64           257.88 to 311.04
+2    slice 2           slice 6            315.36           402.60 to 455.76
+3    slice 3           slice 7            460.08           547.32 to 600.48
+===  ================  =================  ===============  ==================
+
+Every other signal pin is on the bottom edge on M5, at a pitch of 0.864 um,
+and the top edge has none. ``core_clk`` stands on the M5 track nearest
+x = 173.88 um, the centre line of the spine and of the die. To its left,
+going outward, come ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
+``reg_addr[0:11]``, ``reg_wdata[0:31]`` and the pairs ``scan_in[i]``,
+``scan_out[i]`` for ``i`` from 0 to 7 (64 pins). To its right come
+``core_rst_n``, ``test_mode``, ``scan_en``, ``reg_ack``, ``reg_rdata[0:31]``
+and the scan pairs 8 to 15 (52 pins). The supply pins are the M9 straps.
+
+Placement and port budgets
+--------------------------
+
+Every budget counts from the mean arrival of the port's clock at the
+engine's registers, and every input was closed with a BUFx4 (RVT) driving
+it at the pin.
+
+=============================  ========  ===================  =======  =====
+Ports                          Clock     Outside, max         Min      Load
+=============================  ========  ===================  =======  =====
+``fetch_*``                    core_clk  400 ps               0        5 fF
+register port                  reg_clk   2,500 ps             0        10 fF
+``scan_in``, ``scan_out``      core_clk  500 ps, setup cut    0        10 fF
+every port in shift            both      4,000 ps             0        10 fF
+``core_rst_n``, ``reg_rst_n``  none      1,000 ps to the      no hold
+                                         synchronizer
+=============================  ========  ===================  =======  =====
+
+The fetch unit must be placed directly beside each side edge, with the link
+registers of each slice level with that row's fetch pins. The 400 ps budget
+assumes that those registers are clocked at the engine's mean register
+arrival, so any skew between them and the engine comes out of the 400 ps. It
+also assumes at most 5 fF on each engine output, fetch unit outputs that do
+not change before the engine's mean clock arrival, and capture registers
+that need no hold time beyond it. The engine keeps 570 ps of the period
+after the 30 ps uncertainty (the specification, section Timing budgets). The
+register port takes half of the 5 ns ``reg_clk`` period, which assumes that
+the controller's port registers are on a ``reg_clk`` tree balanced with the
+engine's, and that a long route from the controller is buffered near the
+pins.
+
+Clock
+-----
+
+``core_clk`` enters at the foot of the spine. The slice trunk gate, an
+ICGx5, hangs on the clock port itself, and repeaters at most 100 um apart
+carry its gated clock up the spine's centre line to the trunk root at the
+centre of the four rows (two repeaters over 278 um in run E7). The root
+drives a buffer at the centre of each pair of rows, and each of those a
+buffer at each of its rows, which feeds the two slice clock pins there.
+Those pins lie 70.188 um above each slice's lower edge, symmetric about the
+centre line, so every slice is reached at one latency.
+
+The crossbar and the path walker have gates of their own at the root of the
+spine's tree, which stands behind a chain of BUFx24 (SLVT) delay buffers
+that balance the spine's registers with the slices' registers at SS. All
+three gates are open while the engine is busy, during a core reset and for
+16 cycles after, and while ``test_mode`` is 1. ``reg_clk`` has its own tree
+to the register block.
+
+The chip must bring ``core_clk`` at 1.0 GHz and ``reg_clk`` at 200 MHz,
+asynchronous to each other, to the two bottom-edge pins. The engine was
+closed with 30 ps of setup and 8 ps of hold uncertainty, and the chip's
+jitter at the pins must fit within it. The delivered models carry the
+engine's insertion delay with a source latency of 0, and the chip adds its
+own latency and clock driver. From the ``core_clk`` pin to the mean of the
+spine's and the slices' registers the insertion delay is, by flat timing of
+layouts R5 and E7,
+733.1 ps at SS and
+475.5 ps at FF, and
+from the ``reg_clk`` pin to the register block
+180.7 ps and
+121.7 ps. Of the path
+to the slices' registers, their own trees take 319.0 ps at SS and 214.4 ps
+at FF (views of run R5).
+
+Resets
+------
+
+Both resets are asserted and released asynchronously and enter their
+domains through two-flop synchronizers. Both clocks must run during a core
+reset, because the slices reset synchronously behind the gates that it
+opens. The fetch unit is reset with ``core_rst_n``.
+
+==============  =============================  ================================
+Reset           Minimum low time               Alone, it clears
+==============  =============================  ================================
+``core_rst_n``  40 ``core_clk`` cycles, with   the query, the result registers,
+                ``reg_clk`` running            ``SOURCE``, ``TARGET``,
+                                               ``LOOKUP_CYCLES``, all slices
+``reg_rst_n``   8 ``reg_clk`` cycles, with     the register port handshake,
+                ``core_clk`` running           ``access_dropped``
+==============  =============================  ================================
+
+During a core reset the register port stays live, and an open access is
+acknowledged with data 0 and sets ``access_dropped``. The core accepts
+accesses again 16 ``core_clk`` cycles after ``core_rst_n`` rises. A
+register reset leaves a running query undisturbed, and the controller must
+hold ``reg_req`` low while ``reg_rst_n`` is low (the Engine interface,
+section Resets).
+
+Power
+-----
+
+================  ==========  ================================  ==========
+Layer             Width (um)  Pitch a rail (um)                 Direction
+================  ==========  ================================  ==========
+M5                0.12        4.32, slice pins 5.4              vertical
+M6                0.288       8.64, over the slices 2.16        horizontal
+M7                0.544       10.8, over the slices 5.4         vertical
+M8 mesh           1.6         6.25                              horizontal
+M9 mesh, pins     1.6         6.25                              vertical
+================  ==========  ================================  ==========
+
+Cells take their supply from M1 and M2 rails. Over the slices each M7 strap
+runs 0.3 um beside the slice's M5 supply pin of its rail. The IR analysis
+feeds the mesh at the chip's bumps on a 50 um square pitch: VDD at (25 +
+50i, 25 + 50j) um from the die's origin (84 bumps) and VSS 25 um to the
+right of them (72 bumps). Each 16 um pad covers three M9 straps of its rail,
+each fed at the bump's centre height, which makes 252 VDD and 216 VSS feed
+points. Every engine must be placed so that the chip's bumps fall on these
+positions, or the IR analysis must be repeated. The feed points are ideal
+sources, so any drop above them is the chip's own.
+
+The static drop limit of 3% a rail is shared as 2% for the engine grid and
+1% inside a slice, because the drops of the two levels add. The analysis
+draws each slice's current from the midpoints of its M5 pins, 70.2 um above
+its lower edge. The engine grid drops
+1.06% on VDD and 1.21% on VSS (sign-off S7), and a slice 0.49%
+(sign-off S6).
+
+Scan
+----
+
+The engine has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain
+``2s+k`` runs through one sixteenth of the spine's flops and then through
+chain ``k`` of the two chains of slice ``s``. The chains hold
+2,383 or 2,384 flops at the engine (352 or 353 of the spine's and
+2,031 of the slice's), and each slice chain 2,031 (``make scan-sim-engine``
+on layout E7). The scan flops have only an inverted output, so a chain inverts at
+every flop.
+
+In shift both clock ports carry the tester's 100 MHz shift clock, rising
+together at the pins. ``test_mode`` is 1 through all scan testing, which
+opens every clock gate, and ``scan_en`` is 1 in shift. Both are 0 in
+functional mode and are never timed, so they must settle before the next
+clock edge. A lockup latch (DLLx1, transparent while the launching clock is
+low) stands wherever a chain changes clock domain, because the ``core_clk``
+tree reaches the spine's flops about 700 ps after the ``reg_clk`` tree
+reaches its own.
+
+The chain order must meet three rules. Every chain starts in the
+``core_clk`` domain at its ``scan_in`` port, the register block's
+``reg_clk`` flops (75 in run E7) come last, and no domain's part of a chain
+ends on a synchronizer's flop. The layout of run E7 meets them: chain 15
+passes through two lockup latches, into and out of the ``reg_clk`` flops.
+
+Routing layers
+--------------
+
+The slices route signals on M1 to M5. The engine routes signals on M1 to
+M7, with clock nets on M4 to M7, and uses M8 and M9 only for the supply
+mesh. The LEF abstract turns every occupied layer into a full obstruction,
+so M1 to M9 are all blocked over the outline. The chip routes around the
+engine, reaches the side pins on M4 and the bottom pins on M5, and meets
+the supply on M9.
+
+Delivered views
+---------------
+
+``make pqe_engine-handoff`` builds the views into
+``build/pqe_engine/handoff`` from the final engine database. The models are
+written one corner a session, so that no corner takes another's
+clock-to-output, each from the cell libraries and slice model of its corner
+and the functional constraints with every ``set_driving_cell`` dropped.
+
+=============  ==================================  ==========================
+View           File                                Corner
+=============  ==================================  ==========================
+layout         ``pqe_engine.gds``                  slices merged
+LEF abstract   ``pqe_engine.lef``                  written in the SS session
+Liberty        ``pqe_engine_slow.lib``,            SS, TT and FF
+               ``_typical.lib``, ``_fast.lib``
+netlist        ``pqe_engine.v``                    physical-only cells removed
+SPEF           ``pqe_engine.spef``                 the final layout
+SDC            ``pqe_engine_func.sdc``,            each mode, with driving
+               ``pqe_engine_shift.sdc``            cells, budgets resolved
+                                                   on the routed tree
+=============  ==================================  ==========================
+
+The Liberty models are written with ``test_mode`` and ``scan_en`` at 0 and
+carry no shift timing. The sign-off runs time setup at SS, hold at SS and
+FF, and clock slew at TT.
+
+Known limitations
+-----------------
+
+The SRAM macros in the slices have a typical timing and power view only.
+The slice times them with a derate of 10% instead of the 5% of every other
+cell, and every figure that rests on them is an estimate, the slice's models
+at SS and FF included. The kit has no layout for the register file macro,
+which the GDS leaves as an empty cell.
+
+The block is not signed off. The figures below come from the sign-off runs
+S6 (slice layout R5) and S7 (engine layout E7) and from flat timing of the
+same layouts. The spine holds 26,514 standard cells and each slice 25,196.
+
+- Setup at SS misses by 53.2 ps at the engine's meeting capture in query
+  control, and by 12.7 ps on the fetch inputs into slice 0 (S7). Flat timing
+  misses by 81.7 ps from the crossbar into the crossbar input registers of
+  slices 0 and 4, through a hold buffer inside the slice that the slice's
+  timing model does not show.
+- Hold misses by 3.4 ps at FF inside the slice (S6, an estimate at the FIFO
+  SRAM's write data), by 4.6 ps at FF at the engine (S7), and by up to
+  6.7 ps at FF in flat timing.
+- The slice's port registers spread up to 90.5 ps from the mean at SS
+  against 50 ps, and 28 slice clock pins see up to 260.1 ps of slew at TT
+  against 60 ps (S6). One engine lockup latch sees 84.9 ps (S7).
+- 45 engine pins exceed the 320 ps slew limit at SS (S7).
+- The slices' insertion to their fetch registers is 340.5 to 345.3 ps on
+  average at SS, and 362.4 ps at most, because the response input registers
+  capture at the slice's mean. The request output registers stay ahead of
+  it.
+- The ECO stage on a routed database does not work yet.
+- The RTL turns a level around in 32 cycles plus the fetch latency (bench
+  run ``test=lookup``) against a budget of 24. The sustained rate still
+  holds at 5,192 probes per thousand cycles.

@@ -10,53 +10,72 @@ seven SRAM macros.
 ![routed engine](runs/pqe_engine_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS at full size
-at 1.0 GHz from one make, with scan chains at both levels, and the sign-off
-command has run in full on the slice (run S4, from layout R4) and on the
-engine built from that slice's final views (run S5, from layout E6). The
-RTL is frozen, and the engine die is 347.76 x 602.64 um (0.2096 mm2), derived
-in the specification. Every miss stands in `signoff/pending`, the runs in
-`runs/runs.rst`, and the sign-off command's own figures in `runs/signoff.csv`.
+at 1.0 GHz from one make, with scan chains at both levels. In this pass the
+slice was rebuilt (layout R5) and the engine was built from its final views
+(layout E7), both from the flow of commit 39e0e57, and the sign-off command
+ran in full on each (runs S6 and S7). Flat timing and the project's own
+scripts ran on the same final netlists. The RTL is frozen, and the engine
+die is 347.76 x 602.64 um (0.2096 mm2), derived in the specification. Every
+miss stands in `signoff/pending`, the runs in `runs/runs.rst` and
+`runs/closure.rst`, and the sign-off command's own figures in
+`runs/signoff.csv`.
 
 ## Targets and results
 
+All runs are from the flow of commit 39e0e57.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | WNS >= 0 | slice +3.7 ps; engine -25.6 ps (sign-off, extracted); flat timing not rerun on this pass | S4, S5 (commit of this pass) |
-| Hold at FF | WNS >= 0 | slice -25.8 ps (estimate, SRAM address pins); engine -25.1 ps at FF and -31.4 ps at SS, in both modes | S4, S5 |
-| Sustained probe rate | >= 4 probes a cycle | 5.192 (model: 6.49 on a large graph, 5.33 on the 32K graph) | bench `test=workload`, runs B2 and S2 |
-| Parent lookup | <= 8 cycles, same for every slice | 7 and 7 | bench `test=workload`, runs B2 and S2 |
-| SLVT share | <= 35% of cells | slice 5.3%, engine top 7.1% (final netlists) | `make vt-share` on R2 and R3, not rerun on R4 and E6 |
-| Slice utilization | 54% at RTL freeze | 53.2% placed, 56.3% after the tree | C6, R4 |
+| Core clock, setup at SS | WNS >= 0 | slice +4.6 ps; engine -53.2 ps (query control) and -12.7 ps (fetch inputs); flat -81.7 ps (crossbar into slices 0 and 4) | S6, S7, `make flat-timing` |
+| Hold at FF | WNS >= 0 | slice -3.4 ps (estimate, SRAM write data); engine -4.6 ps; flat -5.8 ps (func), -6.7 ps (shift) | S6, S7, `make flat-timing` |
+| Clock skew at port registers | <= 50 ps | slice 90.5 ps; engine pass | S6, S7 |
+| Clock slew | <= 60 ps at TT | slice 260.1 ps (28 pins); engine 84.9 ps (one lockup latch) | S6, S7 |
+| Pin slew | <= 320 ps at SS | slice pass; engine 45 pins, worst 419 ps | S6, S7 |
+| Sustained probe rate | >= 4 probes a cycle | 5.192 (model: 6.49 on a large graph, 5.33 on the 32K graph) | bench `test=workload` in S6 and S7 |
+| Parent lookup | <= 8 cycles, same for every slice | 7 and 7 | bench `test=workload` in S6 and S7 |
+| SLVT share | <= 35% of cells | slice 5.1%, engine 9.1% | `make vt-share` |
+| Slice utilization | 54% at RTL freeze | 53.2% placed, 56.3% after the tree | R5 |
 | Channels between slice rows | <= 12 um | 4.32 um | engine floorplan |
-| Slice fetch insertion | <= 350 ps at SS | 264 to 270 ps mean, 287.4 ps max | flat timing |
-| Coverage | >= 90% lines and branches | slice 100% and 100%; engine 98.9% and 98.0% | S2, S3, and CI |
-| Four-state reset check | no control output unknown | pass | `tests/fourstate/run.sh` |
-| Scan shift simulation | every chain flushes | slice 2 chains of 2,031; engine 16 chains of 2,369 or 2,370, one lockup latch | `make scan-sim` on R2 and R3, not rerun on R4 and E6 |
-| Idle power | <= 15% of full load | 8.3% (estimate, SRAM power left out) | `make idle-power` on R2 and R3, not rerun on R4 and E6 |
-| Static IR drop | 1% slice, 2% engine | slice 0.44%; engine 1.19% (VDD) and 1.32% (VSS), fed at 252 and 216 bump points | S4, S5 |
-| Routing | no violation | slice 1 (M4 spacing, the same place in R2 and R4); engine 0 | R4, E6 |
-| DRC, LVS | pass | slice pass; engine LVS pass, DRC of S5 not finished (S3: 2 M5 markers) | S4, S5 |
+| Slice fetch insertion | <= 350 ps at SS | 340.5 to 345.3 ps mean, 362.4 ps max over every fetch register | `make flat-timing` |
+| Coverage | >= 90% lines and branches | pass at both levels | S6, S7, and CI |
+| Four-state reset check | no control output unknown | pass | `make fourstate` |
+| Scan shift simulation | every chain flushes | slice 2 chains of 2,031; engine 16 chains of 2,383 or 2,384, two lockup latches | `make scan-sim-slice`, `make scan-sim-engine` |
+| Idle power | <= 15% of full load | 7.8% (estimate, SRAM power left out) | `make idle-power` |
+| Static IR drop | 1% slice, 2% engine | slice 0.49%; engine 1.06% (VDD) and 1.21% (VSS), fed at 252 and 216 bump points | S6, S7 |
+| Routing | no violation | slice 0; engine 0 | R5, E7 |
+| DRC, LVS | pass | slice pass; engine LVS pass, DRC see below | S6, S7 |
 
 Figures that rest on the SRAM macros' timing or power are estimates, because
 the kit gives those macros a typical view only.
 
+## Closed in this pass
+
+- The slice's M4 spacing fault, its test-net slew and its hold miss at the
+  visited SRAM (S4), by a gap between the stacked FIFOs, buffer trees at
+  the loads' centres and hold buffers placed on the short branch.
+- The engine's scan chains: every chain starts in `core_clk`, and no
+  segment ends on a synchronizer, so `scan_in` is constrained.
+- The spine's row registers are kept apart in synthesis, which removed the
+  flat-timing misses on `lookup_req_index`.
+- Reset tests for every case of the requirements, listed in the
+  specification.
+
 ## Open items
 
-- Timing at both levels: hold at the slice's visited SRAM address and at the
-  engine's status registers, setup on the engine's fetch inputs into the
-  slices.
-- The slice's visited pipeline port registers arrive up to 74 ps after the
-  mean, and one scan enable net in each level breaks the slew limit.
-- The scan stitcher starts chain 0 in the register port's clock domain and
-  changes domain right after the register reset synchronizer's first stage.
-- The ECO stage on a routed database is written but does not work yet: its
-  detailed route starts over on every net.
-- Flat timing and the project's own checks have not been rerun on the final
-  netlists of this pass.
-- The spine synthesizes to about 23,700 cells, against an estimate of 15,000
+- Timing: the engine's meeting capture in query control and its fetch
+  inputs, whose budget is taken by a late crossbar clock branch (its ICGx1
+  gate drives the tree at 229 ps of slew); small hold misses at both levels;
+  flat setup into the slices' crossbar input registers through a hold
+  buffer that the slice's timing model does not show.
+- Clocks in the slice: port skew and clock slew grew in R5, because the new
+  port branches and wide-net splits were placed by placement estimates
+  that understate long clock wires.
+- Pin slew at the engine (45 pins) and the slew at one lockup latch's clock.
+- The ECO stage on a routed database does not work after three attempts.
+- The spine synthesizes to about 24,000 cells, against an estimate of 15,000
   in the plan. The locked size limit of the top level is met.
-- The throughput model turns a level around in 26 cycles plus the fetch
-  latency, against a budget of 24.
+- The RTL turns a level around in 32 cycles plus the fetch latency (bench
+  `test=lookup`), and the throughput model in 26, against a budget of 24.
 
 ## Layout of the repository
 
