@@ -216,6 +216,10 @@ gone. The static IR drop is
     fail unlisted/func: 1 crossings with no [[crossing]] entry: scan_lockup_1 (reg_clk)
          to g_slice[7].u_slice.scan_in[1] (core_clk)
 
+DRC passed on 427 of the die's 2,135 windows, which the deck samples (the
+M5 markers of S3 did not come back), LVS passed, and the die area meets its
+goal. Levels stays open until the slice passes.
+
 The unlisted crossing is the designed scan path from the second lockup latch
 into slice 7's chain. It is now listed with scheme ``other`` and its
 reason, and this was not yet confirmed by a run of the check.

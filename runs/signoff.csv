@@ -7,20 +7,20 @@ pqe_engine,bench_lookup_cycles_min,7
 pqe_engine,bench_probes_per_kcycle,5192
 pqe_engine,bench_search_probes_per_kcycle,3149
 pqe_engine,bench_workload_start_ns,186
-pqe_engine,cell_area_um2,4303.27
+pqe_engine,cell_area_um2,4412.83
 pqe_engine,core_area_um2,205487
 pqe_engine,die_area_um2,209574
-pqe_engine,excepted_endpoints,306
-pqe_engine,exceptions,14
-pqe_engine,hold_slack_ns,-0.690977
+pqe_engine,excepted_endpoints,568
+pqe_engine,exceptions,18
+pqe_engine,hold_slack_ns,-0.004617
 pqe_engine,lookup_cycles_spread,0
 pqe_engine,max_delays_ns,1
 pqe_engine,period_ns,1
-pqe_engine,power_mw,335.478
-pqe_engine,setup_slack_ns,-0.060357
-pqe_engine,synth_cells,23725
-pqe_engine,timed_endpoints,24004
-pqe_engine,wire_length_um,382059
+pqe_engine,power_mw,338.163
+pqe_engine,setup_slack_ns,-0.053197
+pqe_engine,synth_cells,24005
+pqe_engine,timed_endpoints,24886
+pqe_engine,wire_length_um,392486
 pqe_slice,bench_cycles,23555
 pqe_slice,bench_idle_end_ns,24176
 pqe_slice,bench_idle_start_ns,23776
