@@ -184,11 +184,12 @@ include tests/scan/rules.mk
 # full sign-off
 # Both levels from the committed files to GDS, the slice's views renewed from
 # its final database before the engine is built, then the sign-off command at
-# each level and the project's own checks. Every step runs, and the target
-# fails at the end if any of them failed.
+# each level and the project's own checks, side by side. Every step runs, and
+# the target fails at the end if any of them failed.
 SIGNOFF_CHECKS = flat-timing scan-sim-slice scan-sim-engine vt-share idle-power check-floorplan fourstate
+SIGNOFF_JOBS = 4
 
-.PHONY: signoff signoff-layout scan-sim-slice scan-sim-engine
+.PHONY: signoff signoff-layout signoff-slice signoff-engine scan-sim-slice scan-sim-engine
 signoff-layout:
 	$(MAKE) pqe_slice-final
 	$(MAKE) pqe_slice-views
@@ -196,11 +197,13 @@ signoff-layout:
 	$(MAKE) pqe_engine-handoff
 
 signoff: signoff-layout
-	@status=0; \
-	$(SIGNOFF) signoff/pqe_slice.toml --out build/signoff/pqe_slice || status=1; \
-	$(SIGNOFF) signoff/pqe_engine.toml --out build/signoff/pqe_engine || status=1; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
-	exit $$status
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=target signoff-slice signoff-engine $(SIGNOFF_CHECKS)
+
+signoff-slice:
+	$(SIGNOFF) signoff/pqe_slice.toml --out build/signoff/pqe_slice
+
+signoff-engine:
+	$(SIGNOFF) signoff/pqe_engine.toml --out build/signoff/pqe_engine
 
 scan-sim-slice:
 	$(MAKE) scan-sim BLOCK=pqe_slice
@@ -208,5 +211,5 @@ scan-sim-slice:
 scan-sim-engine:
 	$(MAKE) scan-sim BLOCK=pqe_engine
 
-EXTRA_TARGETS += signoff signoff-layout
+EXTRA_TARGETS += signoff signoff-layout signoff-slice signoff-engine
 include tests/power/rules.mk

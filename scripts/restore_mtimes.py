@@ -32,9 +32,11 @@ def main(manifest):
             os.utime(path, ns=(mtime, mtime))
         lines.append(f"{path} {sha} {mtime}\n")
     os.makedirs(os.path.dirname(manifest), exist_ok=True)
-    with open(manifest + ".new", "w") as stream:
+    # make runs side by side under -j, so each writer has its own file
+    scratch = f"{manifest}.{os.getpid()}"
+    with open(scratch, "w") as stream:
         stream.writelines(lines)
-    os.replace(manifest + ".new", manifest)
+    os.replace(scratch, manifest)
 
 
 if __name__ == "__main__":
