@@ -136,6 +136,7 @@ endef
 include $(sort $(wildcard flow/*/rules.mk))
 include flow/lib/eco.mk
 include tests/flat/rules.mk
+include tests/handoff/rules.mk
 
 # checks of every landing
 SIGNOFF = signoff run -j $(NUM_CORES)

@@ -241,6 +241,68 @@ The Liberty models are written with ``test_mode`` and ``scan_en`` at 0 and
 carry no shift timing. The sign-off runs time setup at SS, hold at SS and
 FF, and clock slew at TT.
 
+View checks
+-----------
+
+``make handoff-check`` compares the views with the layout and with flat
+timing. ``HANDOFF_BUILD`` points it at another build folder, and
+``HANDOFF_DIR`` at the views alone. Each part fails on any difference, and
+on any input that is missing or cannot be read.
+
+The abstract's ``SIZE`` and ``ORIGIN`` must give the ``DIEAREA`` box of the
+GDS top cell. Every LEF pin must be labelled in the top cell, and one of its
+rectangles must overlap the pin shape that carries its label on the same
+layer. Pin shapes and labels are read from the GDS, which has both for every
+port, and from the top cell only, because the slices carry pins of the same
+names. Every shape on M1 to M7, through the whole hierarchy, must lie inside
+the OBS or a pin rectangle of its layer.
+
+The Liberty models at SS and FF are compared with one flat ``sta`` session
+per corner, which reads both levels' final netlists, the engine's SPEF and
+the slice's SPEF into each instance. The session takes the constraints as
+``write_timing_model`` does: driving cells, port delays, port loads, derates
+and clock source latency are left out, and the clocks are propagated.
+
+============  =========================================================
+Figure        Flat measurement
+============  =========================================================
+setup, hold   largest margin over the registers that the port reaches,
+              from an arrival of 0 ps at 0 ps slew (the scalar's own
+              point)
+clock to      latest arrival at the port, at the table point nearest the
+output        constrained load plus the pin's capacitance, which the
+              port takes less that capacitance
+============  =========================================================
+
+A figure passes when it agrees within 1%, the sign-off rule for rebuilt
+views. ``make handoff-check-selftest`` applies the cases in
+``tests/cases/handoff_*`` to copies of the views (a pin moved off its shape
+and an OBS shrunk, and one clock-to-output scaled by 5%), and passes only if
+each fails for its stated reason.
+
+The views of layout E7 on slice layout R5 fail
+(``runs/handoff_check``). The abstract passes. The Liberty misses at 744 of
+1,146 figures at SS and 370 at FF.
+
+==========  =====  ===========================  ===========================
+Ports       Count  SS, worst ps and worst %     FF, worst ps and worst %
+==========  =====  ===========================  ===========================
+fetch_req   144    -11.6 ps, 2.58%              -5.9 ps, 1.21%
+fetch_rsp   152    -11.5 ps, 3.47%              -5.8 ps, 1.74%
+reg         63     -6.2 ps, 1.88%               -4.0 ps, 1.99%
+scan        32     -55.8 ps, 5.84%              -47.6 ps, 7.62%
+==========  =====  ===========================  ===========================
+
+The register port's setup and hold agree exactly, because no slice lies on
+those paths. Its outputs pass through no slice either, so their differences
+(up to 6.2 ps on ``reg_ack``) lie in the output table, which
+``write_timing_model`` scales from the engine's internal load taken as one
+lumped capacitance. At the fetch ports the model is optimistic where it
+matters for the chip: the clock-to-output is 6.0 to 11.6 ps early at SS and
+the hold constraint 3.5 to 9.7 ps short, while the setup constraint is 1.1
+to 8.0 ps longer than flat. The ``scan_out`` clock-to-output is 12.7 to
+55.8 ps early at SS.
+
 Known limitations
 -----------------
 
@@ -270,6 +332,9 @@ same layouts. The spine holds 26,514 standard cells and each slice 25,196.
   average at SS, and 362.4 ps at most, because the response input registers
   capture at the slice's mean. The request output registers stay ahead of
   it.
+- The engine's Liberty models miss flat timing by more than 1% at 744
+  figures at SS and 370 at FF (``make handoff-check``), by up to 55.8 ps on
+  the ``scan_out`` clock-to-output.
 - The ECO stage on a routed database does not work yet.
 - The RTL turns a level around in 32 cycles plus the fetch latency (bench
   run ``test=lookup``) against a budget of 24. The sustained rate still
