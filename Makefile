@@ -187,7 +187,7 @@ include tests/scan/rules.mk
 # its final database before the engine is built, then the sign-off command at
 # each level and the project's own checks, side by side. Every step runs, and
 # the target fails at the end if any of them failed.
-SIGNOFF_CHECKS = flat-timing scan-sim-slice scan-sim-engine vt-share idle-power check-floorplan fourstate
+SIGNOFF_CHECKS = flat-timing handoff-check scan-sim-slice scan-sim-engine vt-share idle-power check-floorplan fourstate
 SIGNOFF_JOBS = 4
 
 .PHONY: signoff signoff-layout signoff-slice signoff-engine scan-sim-slice scan-sim-engine
