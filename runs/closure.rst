@@ -259,6 +259,18 @@ that the script checks on every fetch register, because the response input
 registers now sit on a branch at the mean. The specification's limit is for
 the request output registers.
 
+The same run times the paths between the spine and the slices in func mode
+as path groups (``groups.txt`` and the worst setup path of each group). Setup
+at SS misses only from the spine into the slices: on the crossbar's last
+stage into slices 0 and 4 (15 endpoints, -81.7 ps) and at slice 3's lookup
+request input register (-16.1 ps). Hold at FF misses at two endpoints of
+the slice to spine group, by up to 1.2 ps from slice 4's ``stat_count``
+into its row register. The parent lookup is traced from the walker's issue registers to its
+capture register in each slice (``lookup.txt``). It takes 7 register stages
+in every slice, against the limit of 8. Its tightest stages lie inside the
+slice: the array read into the field register (+4.6 ps setup at SS) and the
+field register into the output register (+10.9 ps hold at FF).
+
 ``make scan-sim-engine`` flushed all 16 chains (2,383 or 2,384 flops, two
 lockup latches in chain 15) with no mismatch. ``make vt-share``: SLVT on
 5.1% of the slice's cells and 9.1% of the engine's own.

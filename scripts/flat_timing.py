@@ -70,14 +70,23 @@ def session(options, mode, corner, folder, case=None, sdc=None):
     faults += [line.rstrip() for line in failed_rules(text)]
     if any(line.startswith("fail ") for line in lines) and not failed_rules(text):
         faults.append("the summary lists failed rules that the log does not show")
-    return text, parse(lines), faults
+    found = parse(lines)
+    if options.top == "pqe_engine" and mode == "func" and "complete" in lines:
+        if not found["group"]:
+            faults.append("the summary has no path group figures")
+        if not found["lookup_count"] and not any(line.startswith("fail parent lookup") for line in lines):
+            faults.append("the summary has no parent lookup figures")
+    return text, found, faults
+
+
+LISTED = ("clock", "insertion", "group", "lookup_stage", "lookup_count")
 
 
 def parse(lines):
-    found = {"clock": [], "insertion": []}
+    found = {key: [] for key in LISTED}
     for line in lines:
         key, _, value = line.partition(" ")
-        if key in ("clock", "insertion"):
+        if key in LISTED:
             found[key].append(value)
         else:
             found[key] = value
@@ -107,9 +116,88 @@ def first_path(report):
     return text[start:text.find("\n", end) + 1]
 
 
+def layouts(options):
+    return f", {options.layouts}" if options.layouts else ""
+
+
+def write_groups(options, results, record):
+    """Path groups in func mode: setup at SS, hold at SS and FF, and each group's worst setup path."""
+    figures = {}
+    labels = {}
+    for corner in ("slow", "fast"):
+        for row in results.get(("func", corner), ("", {}, []))[1].get("group", []):
+            key, check, endpoints, worst, failing, label = row.split(" ", 5)
+            labels[key] = label
+            figures[key, check, corner] = (endpoints, worst, failing)
+    if not labels:
+        return
+    rows = [f"Path groups of {options.top} in func mode{layouts(options)}.",
+            "Worst slack in ps, and the endpoints with negative slack. Endpoints are counted for setup at SS.",
+            "",
+            f"{'group':38} {'endpoints':>9} {'setup SS':>9} {'fails':>5} {'hold SS':>8} {'fails':>5} "
+            f"{'hold FF':>8} {'fails':>5}"]
+    for key, label in labels.items():
+        cells = []
+        for check, corner in (("setup", "slow"), ("hold", "slow"), ("hold", "fast")):
+            endpoints, worst, failing = figures.get((key, check, corner), ("-", "-", "-"))
+            cells.append(f"{worst:>{9 if check == 'setup' else 8}} {failing:>5}")
+        endpoints = figures.get((key, "setup", "slow"), ("-",))[0]
+        name = f"  {label.removeprefix('crossbar, ')}" if key.startswith("crossbar_") else label
+        rows.append(f"{name:38} {endpoints:>9} {' '.join(cells)}")
+    rows += ["",
+             "Spine to slice runs through the slice input pins named xbar_in_, xbar_out_, lookup_ and ctrl_,",
+             "slice to spine through the slice output pins with the same prefixes and stat_. The crossbar",
+             "stages run from the slices' xbar_out pins to u_crossbar.entry_*, from there to the input queues",
+             "(u_crossbar.g_input*, head_target), from the queues to u_crossbar.xbar_in_*, and from there",
+             "through the slices' xbar_in pins. Fetch ports runs from the fetch_ inputs through the slices'",
+             "fetch_ pins and from those pins to the fetch_ outputs. Register port is every path launched or",
+             "captured by reg_clk, reg_ ports included. A group with no path fails the run."]
+    (record / "groups.txt").write_text("\n".join(rows) + "\n")
+
+    folder = pathlib.Path(options.out) / "func_slow"
+    for key, label in labels.items():
+        if key.startswith("crossbar_"):
+            continue
+        report = folder / f"path_{key}_setup.rpt"
+        text = report.read_text(errors="replace").strip() if report.exists() else "no report"
+        (record / f"path_{key}.txt").write_text(
+            f"Worst setup path at SS of group {label}, mode func{layouts(options)}\n\n{text}\n")
+
+
+def write_lookup(options, results, record):
+    """The parent lookup's register stages in every slice, setup slack at SS and hold slack at FF."""
+    stages, counts, slack, limit = {}, {}, {}, "-"
+    for corner, column in (("slow", 0), ("fast", 1)):
+        summary = results.get(("func", corner), ("", {}, []))[1]
+        for row in summary.get("lookup_stage", []):
+            index, step, setup, hold, label = row.split(" ", 4)
+            stages.setdefault(int(step), label)
+            slack[int(index), int(step), corner] = (setup, hold)[column]
+        if corner == "slow":
+            counts = dict(tuple(map(int, row.split())) for row in summary.get("lookup_count", []))
+            limit = summary.get("lookup_limit", limit)
+    if not stages:
+        return
+    slices = sorted({index for index, step, corner in slack} | set(counts))
+    steps = sorted(stages)
+    rows = [f"Parent lookup of {options.top} in func mode{layouts(options)}.",
+            "Each slice's path is traced register to register from the walker's issue registers to its",
+            f"capture register. The figures are each stage's worst slack in ps. The limit is {limit} stages,",
+            "the same in every slice.",
+            "", "Stages:"]
+    rows += [f"  {step}  {stages[step]}" for step in steps]
+    header = f"{'slice':5} {'stages':>6} " + "".join(f"{step:>8}" for step in steps)
+    for title, corner in (("Setup slack at SS", "slow"), ("Hold slack at FF", "fast")):
+        rows += ["", title, header]
+        for index in slices:
+            cells = "".join(f"{slack.get((index, step, corner), '-'):>8}" for step in steps)
+            rows.append(f"{index:<5} {counts.get(index, '-'):>6} {cells}")
+    (record / "lookup.txt").write_text("\n".join(rows) + "\n")
+
+
 def write_record(options, results, record):
     record.mkdir(parents=True, exist_ok=True)
-    rows = [f"Flat timing of {options.top}: {' '.join(options.netlists)}",
+    rows = [f"Flat timing of {options.top}{layouts(options)}: {' '.join(options.netlists)}",
             f"Parasitics: {options.spef}" + (f", and {options.slice_spef} in each slice" if options.slice_spef else ""),
             "",
             f"{'mode':6} {'corner':6} {'setup WNS':>10} {'TNS':>10} {'fails':>6} {'hold WNS':>10} {'TNS':>10} "
@@ -170,6 +258,9 @@ def write_record(options, results, record):
                     f"means {' '.join(entry[2] for entry in entries)}")
     rows.append("The limit is 350 ps at slow.")
     (record / "clock.txt").write_text("\n".join(rows) + "\n")
+
+    write_groups(options, results, record)
+    write_lookup(options, results, record)
 
 
 def run(options):
@@ -266,6 +357,7 @@ def main():
     parser.add_argument("--paths", type=int, default=20)
     parser.add_argument("--out", required=True)
     parser.add_argument("--record")
+    parser.add_argument("--layouts", help="the layouts' names for the record")
     parser.add_argument("--cases", default="tests/cases/flat_*.tcl")
     options = parser.parse_args()
     if options.top == "pqe_engine" and not options.slice_spef:

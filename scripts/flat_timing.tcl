@@ -410,6 +410,277 @@ close $table
 rule "insertion to the fetch registers within [format %.0f $insertion_limit] ps at slow" $faults
 rule "every slice pin registered inside the slice" $bare_pins
 
+# path groups and the parent lookup path, func mode of the engine only
+proc slice_pins { pattern direction } {
+  global slices
+  set found {}
+  foreach slice $slices {
+    foreach pin [get_pins [string map {[ \\[ ] \\]} $slice]/*] {
+      if { [get_property $pin direction] eq $direction && [regexp $pattern [get_name $pin]] } {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+
+proc registers_named { pattern } {
+  global registers
+  return [dict values [dict filter $registers script {name inst} { regexp $pattern $name }]]
+}
+
+# data inputs of registers and SRAMs, scan inputs left out
+proc data_pins { insts } {
+  set found {}
+  foreach inst $insts {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if { ![get_property $pin is_clock] && [get_name $pin] ni {SI SE} } {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+
+# The next search frees the path ends of the last one, so each query's ends
+# are read, and its worst path reported, before the next query runs.
+proc group_paths { queries delay } {
+  set slacks {}
+  set worst ""
+  set report ""
+  foreach query $queries {
+    set ends [find_timing_paths {*}$query -path_delay $delay -sort_by_slack \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    foreach end $ends {
+      set pin [get_full_name [get_property $end endpoint]]
+      set slack [get_property $end slack]
+      if { ![dict exists $slacks $pin] || $slack < [dict get $slacks $pin] } {
+        dict set slacks $pin $slack
+      }
+    }
+    if { [llength $ends] && ($worst eq "" || [get_property [lindex $ends 0] slack] < $worst) } {
+      set worst [get_property [lindex $ends 0] slack]
+      set report [captured { sta::report_path_ends [list [lindex $ends 0]] }]
+    }
+  }
+  return [list $slacks $worst $report]
+}
+
+proc lookup_stage { names } {
+  global lookup_stages
+  set found {}
+  foreach {pattern label} $lookup_stages {
+    if { [lsearch -regexp $names $pattern] >= 0 } {
+      lappend found $label
+    }
+  }
+  return [join $found " and "]
+}
+
+if { $top eq "pqe_engine" && $mode eq "func" } {
+  # worst path format
+  set report_options {-format full -fields {fanout} -digits 1 -no_line_splits}
+  sta::parse_report_path_options report_checks report_options full 1
+
+  # groups by the pins and registers where their paths start and end
+  set entry [registers_named {^u_crossbar\.entry_}]
+  set queues [registers_named {^u_crossbar\.(g_input\[\d+\]\.|head_target\[)}]
+  set lanes [registers_named {^u_crossbar\.xbar_in_}]
+  set path_groups [list \
+    spine_to_slice "spine to slice" \
+      [list [list -through [slice_pins {^(xbar_in_|xbar_out_|lookup_|ctrl_)} input]]] \
+    slice_to_spine "slice to spine" \
+      [list [list -through [slice_pins {^(xbar_out_|xbar_in_|lookup_|stat_)} output]]] \
+    crossbar_input "crossbar, slice to input registers" \
+      [list [list -through [slice_pins {^xbar_out_(valid|data)} output] -to [data_pins $entry]]] \
+    crossbar_queue "crossbar, input registers to queues" \
+      [list [list -from $entry -to [data_pins $queues]]] \
+    crossbar_output "crossbar, queues to output registers" \
+      [list [list -from $queues -to [data_pins $lanes]]] \
+    crossbar_slice "crossbar, output registers to slice" \
+      [list [list -from $lanes -through [slice_pins {^xbar_in_(valid|data)} input]]] \
+    fetch_ports "fetch ports" \
+      [list [list -from [get_ports -quiet -filter "direction == input" fetch_*] -through [slice_pins {^fetch_} input]] \
+        [list -through [slice_pins {^fetch_} output] -to [get_ports -quiet -filter "direction == output" fetch_*]]] \
+    register_port "register port" \
+      [list [list -from [get_clocks -quiet reg_clk]] [list -to [get_clocks -quiet reg_clk]]]]
+  set crossbar_stages {crossbar_input crossbar_queue crossbar_output crossbar_slice}
+
+  set faults {}
+  set results {}
+  set labels {crossbar "slice to slice through the crossbar"}
+  foreach {key label queries} $path_groups {
+    dict set labels $key $label
+    # an empty list after -from, -through or -to would leave that end open
+    set empty {}
+    foreach query $queries {
+      foreach {option objects} $query {
+        if { [llength $objects] == 0 } {
+          lappend empty $option
+        }
+      }
+    }
+    if { [llength $empty] } {
+      lappend faults "$label: nothing matches [join [lsort -unique $empty] {, }]"
+      continue
+    }
+    foreach {check delay} {setup max hold min} {
+      dict set results $key $check [group_paths $queries $delay]
+    }
+  }
+
+  # the crossbar as a whole, from its stages, which end on different registers
+  foreach check {setup hold} {
+    set slacks {}
+    set worst ""
+    set report ""
+    foreach key $crossbar_stages {
+      if { ![dict exists $results $key $check] } {
+        continue
+      }
+      lassign [dict get $results $key $check] stage_slacks stage_worst stage_report
+      set slacks [dict merge $slacks $stage_slacks]
+      if { $stage_worst ne "" && ($worst eq "" || $stage_worst < $worst) } {
+        set worst $stage_worst
+        set report "Stage: [dict get $labels $key]\n\n$stage_report"
+      }
+    }
+    dict set results crossbar $check [list $slacks $worst $report]
+  }
+
+  set table [open $out/groups.txt w]
+  puts $table [format "%-38s %-6s %9s %8s %7s" group check endpoints worst failing]
+  foreach key {spine_to_slice slice_to_spine crossbar crossbar_input crossbar_queue crossbar_output
+    crossbar_slice fetch_ports register_port} {
+    if { ![dict exists $results $key] } {
+      continue
+    }
+    foreach check {setup hold} {
+      lassign [dict get $results $key $check] slacks worst report
+      set failing 0
+      dict for {pin slack} $slacks {
+        incr failing [expr { $slack < 0 }]
+      }
+      if { [dict size $slacks] == 0 } {
+        lappend faults "[dict get $labels $key]: no timed $check path"
+        set worst ""
+      } else {
+        set worst [format %.1f $worst]
+      }
+      puts $table [format "%-38s %-6s %9d %8s %7d" [dict get $labels $key] $check [dict size $slacks] $worst $failing]
+      puts $summary "group $key $check [dict size $slacks] [expr { $worst eq {} ? {-} : $worst }] $failing [dict get $labels $key]"
+      set stream [open $out/path_${key}_$check.rpt w]
+      puts -nonewline $stream $report
+      close $stream
+    }
+  }
+  close $table
+  rule "path groups: every group and crossbar stage has timed paths" $faults
+
+  # parent lookup path
+  # Each slice's path is traced from the walker's issue registers one
+  # register stage at a time, through the registers that carry the lookup by
+  # their RTL names, until the walker's capture register.
+  # Bruchsala-PQE specification, Parent lookup timing: at most 8.
+  set lookup_limit 8
+  puts $summary "lookup_limit $lookup_limit"
+  set lookup_stages {
+    {^u_path_walker\.lookup_req_} "walker issue"
+    {\.u_row\.lookup_req_} "row request"
+    {/lookup_req_[a-z_]+_q[\[$]} "slice request"
+    {/g_parent\[\d+\]\.u_ram\.} "parent SRAM"
+    {/u_lookup\.read_} "lookup read"
+    {/u_lookup\.response_} "lookup response"
+    {/lookup_rsp_} "slice response"
+    {\.u_row\.spine_lookup_rsp_} "row response"
+    {^u_path_walker\.(current|path_write_vertex)\[} "walker capture"
+  }
+  set faults {}
+  set counts {}
+  set table [open $out/lookup.txt w]
+  foreach slice $slices {
+    regexp {\[(\d+)\]} $slice -> index
+    set own "g_slice\[$index\]."
+    set issue "^u_path_walker\\.lookup_req_(side|index\\\[|valid\\\[$index\\\])"
+    set frontier [dict filter $registers script {name inst} { regexp $issue $name }]
+    set visited $frontier
+    set step 0
+    set reached 0
+    while { !$reached && [dict size $frontier] && $step < 2 * $lookup_limit } {
+      incr step
+      set outputs {}
+      foreach inst [dict values $frontier] {
+        lappend outputs {*}[get_pins -of_objects $inst -filter "direction == output"]
+      }
+      set next {}
+      set ends {}
+      foreach pin [get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled] {
+        if { [get_property $pin is_port] || [get_name $pin] in {SI SE} } {
+          continue
+        }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if { [dict exists $visited $name] || ![dict exists $registers $name] || [lookup_stage [list $name]] eq ""
+          || !([string first $own $name] == 0 || [string match u_path_walker.* $name]) } {
+          continue
+        }
+        dict set next $name [dict get $registers $name]
+        lappend ends $pin
+      }
+      set from [lookup_stage [dict keys $frontier]]
+      if { [dict size $next] == 0 } {
+        lappend faults "slice $index: no lookup register follows $from (stage $step)"
+        set frontier {}
+        break
+      }
+      set to [lookup_stage [dict keys $next]]
+      set figures {}
+      foreach {check delay} {setup max hold min} {
+        set found [find_timing_paths -from [dict values $frontier] -to $ends -path_delay $delay -sort_by_slack \
+          -group_path_count 1 -endpoint_path_count 1]
+        if { [llength $found] == 0 } {
+          lappend faults "slice $index: stage $step ($from to $to) has no timed $check path"
+          lappend figures -
+          continue
+        }
+        set end [lindex $found 0]
+        lappend figures [format %.1f [get_property $end slack]]
+        puts $table [format "slice %d stage %d %-5s %8.1f  %s -> %s" $index $step $check [get_property $end slack] \
+          [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+      }
+      puts $summary "lookup_stage $index $step [join $figures] $from to $to"
+      set visited [dict merge $visited $next]
+      set frontier $next
+      set reached [expr { [lsearch -glob [dict keys $next] u_path_walker.*] >= 0 }]
+    }
+    if { $reached } {
+      dict set counts $index $step
+      puts $summary "lookup_count $index $step"
+    } elseif { [dict size $frontier] } {
+      lappend faults "slice $index: no walker capture within $step stages"
+    }
+  }
+  close $table
+
+  # every slice takes as many stages as most of them do
+  set tally {}
+  dict for {index count} $counts {
+    dict incr tally $count
+  }
+  set common [lindex [lsort -stride 2 -index 1 -integer -decreasing $tally] 0]
+  dict for {index count} $counts {
+    if { $count != $common } {
+      lappend faults "slice $index: $count stages from issue to capture, against $common in the other slices"
+    }
+  }
+  if { $common ne "" && $common > $lookup_limit } {
+    lappend faults "$common stages from issue to capture, over $lookup_limit"
+  }
+  if { [dict size $counts] == 0 } {
+    lappend faults "no slice's lookup reaches the walker's capture register"
+  }
+  rule "parent lookup: every stage traced and timed, the same count in every slice, at most $lookup_limit" $faults
+}
+
 foreach failure $failures {
   puts $summary "fail $failure"
 }

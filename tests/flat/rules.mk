@@ -8,6 +8,8 @@ FLAT_SLICE_SPEF ?= build/pqe_slice/results/asap7/pqe_slice/base/6_final.spef
 FLAT_ENGINE_NETLIST ?= build/pqe_engine/results/asap7/pqe_engine/base/6_final.v
 FLAT_ENGINE_SPEF ?= build/pqe_engine/results/asap7/pqe_engine/base/6_final.spef
 FLAT_WORK = build/flat
+# names of the layouts for the record, such as "slice layout R5 and engine layout E7"
+FLAT_LAYOUTS ?=
 
 ifeq ($(FLAT_TOP),pqe_engine)
 FLAT_DESIGN = --top pqe_engine --netlists $(FLAT_SLICE_NETLIST) $(FLAT_ENGINE_NETLIST) \
@@ -32,7 +34,7 @@ FLAT_TIMING = $(PYTHON) scripts/flat_timing.py
 flat-timing:
 	@$(FLAT_LIBRARIES); \
 	$(FLAT_TIMING) run $(FLAT_DESIGN) --libs-slow "$$slow" --libs-fast "$$fast" \
-	  --out $(FLAT_WORK)/$(FLAT_TOP) --record $(FLAT_RECORD)
+	  --out $(FLAT_WORK)/$(FLAT_TOP) --record $(FLAT_RECORD) $(if $(FLAT_LAYOUTS),--layouts "$(FLAT_LAYOUTS)")
 
 # Every case in tests/cases/flat_* must fail in a func session at the slow
 # corner, for the reason that its '# expect:' line names and in words that the

@@ -32,7 +32,7 @@ All runs are from the flow of commit 39e0e57.
 | Clock slew | <= 60 ps at TT | slice 260.1 ps (28 pins); engine 84.9 ps (one lockup latch) | S6, S7 |
 | Pin slew | <= 320 ps at SS | slice pass; engine 45 pins, worst 419 ps | S6, S7 |
 | Sustained probe rate | >= 4 probes a cycle | 5.192 (model: 6.49 on a large graph, 5.33 on the 32K graph) | bench `test=workload` in S6 and S7 |
-| Parent lookup | <= 8 cycles, same for every slice | 7 and 7 | bench `test=workload` in S6 and S7 |
+| Parent lookup | <= 8 cycles, same for every slice | 7 and 7 (bench), 7 register stages in every slice (flat timing) | bench `test=workload` in S6 and S7, `make flat-timing` |
 | SLVT share | <= 35% of cells | slice 5.1%, engine 9.1% | `make vt-share` |
 | Slice utilization | 54% at RTL freeze | 53.2% placed, 56.3% after the tree | R5 |
 | Channels between slice rows | <= 12 um | 4.32 um | engine floorplan |
