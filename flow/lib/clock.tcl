@@ -490,7 +490,7 @@ namespace eval ::clock_tree {
   # the clock gate in front of them) move to a buffer of their own, fed from
   # the ancestor of their leaf net that brings them closest to offset (ps)
   # from the mean of all registers at the slow corner.
-  proc port_branch { name instances offset { slew_limit 50.0 } { skew_limit 40.0 } } {
+  proc port_branch { name instances offset { slew_limit 50.0 } { skew_limit 40.0 } { reference {} } } {
     set block [ord::get_db_block]
     set sinks {}
     foreach inst $instances {
@@ -564,9 +564,14 @@ namespace eval ::clock_tree {
         lappend pins [get_pins "[$inst getName]/CLK"]
       }
     }
-    set registers [lmap pin [sta::all_registers -clock_pins] {
-      expr { [string match ICG* [get_property [$pin instance] ref_name]] ? [continue] : $pin }
-    }]
+    # the mean of the reference registers, or of every register
+    if { [llength $reference] > 0 } {
+      set registers $reference
+    } else {
+      set registers [lmap pin [sta::all_registers -clock_pins] {
+        expr { [string match ICG* [get_property [$pin instance] ref_name]] ? [continue] : $pin }
+      }]
+    }
     # the buffer stands at the sinks, midway or at the ancestor's driver
     set input [$buffer findITerm A]
     set sink_x [expr { $x / [llength $sinks] }]
