@@ -55,6 +55,14 @@ if { $::env(SCAN_CHAINS) > 0 } {
 }
 detailed_placement
 check_placement -verbose
+
+# a block's own step once the cells are legal, such as balancing again
+if { [info procs ::clock_tree::after_placement] ne "" } {
+  estimate_parasitics -placement
+  ::clock_tree::after_placement
+  detailed_placement
+  check_placement -verbose
+}
 estimate_parasitics -placement
 
 ::checks::timing_setup

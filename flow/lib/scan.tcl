@@ -282,7 +282,7 @@ namespace eval ::scan {
   # A latch that is transparent while the launching clock is low holds the
   # launched bit through the high phase, which covers the capture clock's
   # later arrival in the other domain.
-  proc insert_lockup { launch data target name } {
+  proc insert_lockup { launch data name } {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
     set latch [odb::dbInst_create $block $master $name]
@@ -290,12 +290,10 @@ namespace eval ::scan {
     [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
     set output [odb::dbNet_create $block "${name}_q"]
     [$latch findITerm Q] connect $output
+    # The latch stands beside the launching flop, on its clock's leaf. Set
+    # halfway to the next segment, it hung 84.9 ps of clock slew at TT on
+    # that leaf (run S7), and the long wire is better left to the data.
     lassign [$launch getLocation] x y
-    lassign [$target getAvgXY] ok target_x target_y
-    if { $ok } {
-      set x [expr { ($x + $target_x) / 2 }]
-      set y [expr { ($y + $target_y) / 2 }]
-    }
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
     return $output
@@ -446,7 +444,7 @@ namespace eval ::scan {
       for { set i $first } { $i <= $last } { incr i } {
         lassign [lrange [lindex $flops $i] 3 4] inst domain
         if { $launch ne "" && $domain ne $launch_domain } {
-          set previous [insert_lockup $launch $previous [$inst findITerm SI] "scan_lockup_$lockups"]
+          set previous [insert_lockup $launch $previous "scan_lockup_$lockups"]
           incr lockups
         }
         [$inst findITerm SI] connect $previous
@@ -459,9 +457,8 @@ namespace eval ::scan {
         utl::error FLW 919 "scan port $::env(SCAN_OUT)\[$chain\] is missing"
       }
       if { $through_blocks } {
-        set input [lindex $block_inputs $chain]
         if { [lindex $block_domains $chain] ne $launch_domain } {
-          set previous [insert_lockup $launch $previous $input "scan_lockup_$lockups"]
+          set previous [insert_lockup $launch $previous "scan_lockup_$lockups"]
           incr lockups
         }
         set previous [continue_through_block $chain $previous]

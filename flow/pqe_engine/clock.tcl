@@ -179,6 +179,18 @@ namespace eval ::engine_clock {
 }
 
 ::engine_clock::build_trunk
+
+# The crossbar's and the walker's gates each drive a tree of their own. With
+# the RTL's ICGx1 the crossbar's gate drove its tree at 229 ps of slew and
+# 122 ps of delay at SS (run E7), which set the spine's registers, and the
+# fetch ports' reference with them, behind the slices' registers.
+foreach name { u_crossbar_gate.u_icg u_walker_gate.u_icg } {
+  set gate [[ord::get_db_block] findInst $name]
+  if { $gate eq "NULL" } {
+    utl::error FLW 986 "clock gate $name is missing"
+  }
+  $gate swapMaster [[ord::get_db] findMaster $::engine_clock::trunk_gate]
+}
 ::clock_tree::note_gates
 
 # After the tree the spine's registers are delayed to meet the slices' own
@@ -262,4 +274,52 @@ proc ::clock_tree::after_tree { } {
   $clock connect $best
   estimate_parasitics -placement
   utl::info FLW 969 "[$enable getName] clocked from [$best getName]"
+}
+
+# The balance above is taken with the delay chain stacked where it was
+# inserted. Legalizing it and the repairs after it left the spine's
+# registers 65 ps after the slices' at SS (run E8), which the fetch inputs'
+# budget pays for. Stages of the chain nearest the port are taken out
+# again while the spine stays later than the slices by more than half a
+# stage.
+proc ::clock_tree::after_placement { } {
+  set block [ord::get_db_block]
+  set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == pqe_slice" *] -filter "name == core_clk"]
+  set channel [open [file join $::env(SLICE_VIEW_DIR) pqe_slice_slow.latency]]
+  set slice_latency [string trim [read $channel]]
+  close $channel
+  set spine_pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if { ![string match ICG* $cell] && $cell ne "pqe_slice" } {
+      lappend spine_pins $pin
+    }
+  }
+
+  set root [$block findNet core_clk]
+  while { 1 } {
+    set gap [expr { [::clock_tree::mean_arrival $spine_pins slow]
+      - [::clock_tree::mean_arrival $slice_pins slow] - $slice_latency }]
+    utl::info FLW 989 [format "spine registers %.1f ps after the slices' registers at SS once placed" $gap]
+    set first ""
+    foreach iterm [$root getITerms] {
+      if { [$iterm isInputSignal] && [string match spine_delay_* [[$iterm getInst] getName]] } {
+        set first [$iterm getInst]
+      }
+    }
+    if { $first eq "" || $gap < 11.0 } {
+      break
+    }
+    set output [[$first findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $root
+      }
+    }
+    utl::info FLW 990 "[$first getName] taken out of the spine's delay chain"
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+  }
 }

@@ -29,6 +29,14 @@ export CLOCK_ROUTING_LAYERS = M4-M7
 # the incremental global route stopped the estimator (EST-0104).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/post_global_route.tcl
 
+# The crossbar's output inverters drive long wires into the slices, which
+# sign-off read at up to 419 ps of slew (run S7) where global routing had
+# shown them under the flow's target. Nets into the slices are held to
+# 150 ps there.
+export BLOCK_INPUT_CELL = pqe_slice
+export BLOCK_INPUT_SLEW = 150
+export BLOCK_INPUT_BUFFER = BUFx4_ASAP7_75t_R
+
 # finishing
 # The slices' layout refers to the register file, for which the kit has no
 # layout, so the merge is allowed to leave it empty.
