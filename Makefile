@@ -197,8 +197,13 @@ signoff-layout:
 	$(MAKE) pqe_engine-final
 	$(MAKE) pqe_engine-handoff
 
+# The engine's levels check reads the slice's own run on the same GDS, so
+# the slice's run comes first.
 signoff: signoff-layout
-	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=target signoff-slice signoff-engine $(SIGNOFF_CHECKS)
+	@status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=target signoff-engine $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
 
 signoff-slice:
 	$(SIGNOFF) signoff/pqe_slice.toml --out build/signoff/pqe_slice

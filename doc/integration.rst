@@ -88,6 +88,54 @@ the controller's port registers are on a ``reg_clk`` tree balanced with the
 engine's, and that a long route from the controller is buffered near the
 pins.
 
+Slice budgets
+-------------
+
+Each slice is signed off alone against port budgets that count from the
+mean clock arrival at its port registers (the specification, section Timing
+budgets). The engine keeps the rest of each path. The figures come from the
+release run: the slice's sign-off S9 on layout R7, its timing views, and
+flat timing of layouts R7 and E9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slice's share
+     - Engine's share
+     - Measured
+     - Run
+   * - ``fetch_*`` outputs
+     - 150 ps clock to pin (820 ps output delay)
+     - 70 ps in the strip, then the link's 400 ps
+     - setup +44.3 ps at SS, hold +44.3 ps at FF, fetch ports group
+     - flat timing
+   * - ``fetch_*`` inputs
+     - 470 ps input delay, -60 ps minimum
+     - 70 ps in the strip beyond the link's 400 ps
+     - the same group
+     - flat timing
+   * - every other port
+     - 500 ps input and output delay
+     - 500 ps
+     - setup -55.5 ps into the slices and +177.1 ps out of them at SS
+     - flat timing, spine to slice and slice to spine groups
+   * - insertion to the fetch registers at SS
+     - at most 350 ps
+     - none
+     - 335.3 to 340.4 ps mean, 347.0 ps at most
+     - flat timing
+   * - port register skew
+     - within 50 ps of their mean
+     - none
+     - 89.8 ps at SS, 76 of 224 registers over
+     - S9
+   * - insertion in the views
+     - none
+     - the spine is balanced to it
+     - 317.4 ps at SS, 250.8 ps at TT, 212.7 ps at FF
+     - R7's views
+
 Clock
 -----
 
@@ -114,14 +162,14 @@ jitter at the pins must fit within it. The delivered models carry the
 engine's insertion delay with a source latency of 0, and the chip adds its
 own latency and clock driver. From the ``core_clk`` pin to the mean of the
 spine's and the slices' registers the insertion delay is, by flat timing of
-layouts R5 and E7,
-733.1 ps at SS and
-475.5 ps at FF, and
+the release layouts R7 and E9,
+725.0 ps at SS and
+471.3 ps at FF, and
 from the ``reg_clk`` pin to the register block
-180.7 ps and
-121.7 ps. Of the path
-to the slices' registers, their own trees take 319.0 ps at SS and 214.4 ps
-at FF (views of run R5).
+186.6 ps and
+126.3 ps. Of the path
+to the slices' registers, their own trees take 317.4 ps at SS and 212.7 ps
+at FF (views of layout R7).
 
 Resets
 ------
@@ -175,8 +223,8 @@ The static drop limit of 3% a rail is shared as 2% for the engine grid and
 1% inside a slice, because the drops of the two levels add. The analysis
 draws each slice's current from the midpoints of its M5 pins, 70.2 um above
 its lower edge. The engine grid drops
-1.06% on VDD and 1.21% on VSS (sign-off S7), and a slice 0.49%
-(sign-off S6).
+1.15% on VDD and 1.06% on VSS (sign-off S10), and a slice 0.50%
+(sign-off S9).
 
 Scan
 ----
@@ -280,21 +328,22 @@ views. ``make handoff-check-selftest`` applies the cases in
 and an OBS shrunk, and one clock-to-output scaled by 5%), and passes only if
 each fails for its stated reason.
 
-The views of layout E7 on slice layout R5 fail
-(``runs/handoff_check``). The abstract passes. The Liberty misses at 744 of
-1,146 figures at SS and 370 at FF.
+The views of the release layouts E9 on R7 fail
+(``runs/handoff_check``). The abstract passes. The Liberty misses at 802 of
+1,146 figures at SS and 491 at FF.
 
 ==========  =====  ===========================  ===========================
 Ports       Count  SS, worst ps and worst %     FF, worst ps and worst %
 ==========  =====  ===========================  ===========================
-fetch_req   144    -11.6 ps, 2.58%              -5.9 ps, 1.21%
-fetch_rsp   152    -11.5 ps, 3.47%              -5.8 ps, 1.74%
-reg         63     -6.2 ps, 1.88%               -4.0 ps, 1.99%
-scan        32     -55.8 ps, 5.84%              -47.6 ps, 7.62%
+fetch_req   144    -12.0 ps, 2.61%              -6.1 ps, 1.23%
+fetch_rsp   152    -11.6 ps, 3.42%              -5.7 ps, 1.75%
+reg         63     -6.1 ps, 1.94%               -3.7 ps, 1.94%
+scan        32     -68.0 ps, 6.50%              -57.7 ps, 8.28%
 ==========  =====  ===========================  ===========================
 
 The register port's setup and hold agree exactly, because no slice lies on
-those paths. Its outputs pass through no slice either, so their differences
+those paths. The differences below were read on the first layouts checked,
+E7 on R5, and the release layouts give the same picture. The register port's outputs pass through no slice either, so their differences
 (up to 6.2 ps on ``reg_ack``) lie in the output table, which
 ``write_timing_model`` scales from the engine's internal load taken as one
 lumped capacitance. At the fetch ports the model is optimistic where it
@@ -312,29 +361,26 @@ cell, and every figure that rests on them is an estimate, the slice's models
 at SS and FF included. The kit has no layout for the register file macro,
 which the GDS leaves as an empty cell.
 
-The block is not signed off. The figures below come from the sign-off runs
-S6 (slice layout R5) and S7 (engine layout E7) and from flat timing of the
-same layouts. The spine holds 26,514 standard cells and each slice 25,196.
+The block is not signed off. The figures below come from the release run:
+sign-off S9 (slice layout R7), S10 (engine layout E9) and flat timing of the
+same layouts (``runs/release_1.0.rst``).
 
-- Setup at SS misses by 53.2 ps at the engine's meeting capture in query
-  control, and by 12.7 ps on the fetch inputs into slice 0 (S7). Flat timing
-  misses by 81.7 ps from the crossbar into the crossbar input registers of
-  slices 0 and 4, through a hold buffer inside the slice that the slice's
-  timing model does not show.
-- Hold misses by 3.4 ps at FF inside the slice (S6, an estimate at the FIFO
-  SRAM's write data), by 4.6 ps at FF at the engine (S7), and by up to
-  6.7 ps at FF in flat timing.
-- The slice's port registers spread up to 90.5 ps from the mean at SS
-  against 50 ps, and 28 slice clock pins see up to 260.1 ps of slew at TT
-  against 60 ps (S6). One engine lockup latch sees 84.9 ps (S7).
-- 45 engine pins exceed the 320 ps slew limit at SS (S7).
-- The slices' insertion to their fetch registers is 340.5 to 345.3 ps on
-  average at SS, and 362.4 ps at most, because the response input registers
-  capture at the slice's mean. The request output registers stay ahead of
-  it.
-- The engine's Liberty models miss flat timing by more than 1% at 744
-  figures at SS and 370 at FF (``make handoff-check``), by up to 55.8 ps on
-  the ``scan_out`` clock-to-output.
+- Setup at SS misses by 21.9 ps at the engine's meeting capture in query
+  control (S10), and by 17.2 ps at a parent SRAM's write data inside the
+  slice (S9, an estimate). Flat timing misses by 55.5 ps from the crossbar
+  into slice 0's crossbar input registers, through hold delay cells at the
+  slice's pins that its timing model does not show.
+- Hold misses by 10.0 ps at FF from the row status registers into query
+  control (S10), by 1.8 ps at FF at a slice input register (S9), and by up
+  to 19.5 ps at FF in flat timing.
+- The slice's port registers spread up to 89.8 ps from their mean at SS
+  against 50 ps, and 14 slice clock pins see up to 297.3 ps of slew at TT
+  against 60 ps (S9). One engine lockup latch sees 109.9 ps (S10).
+- 119 slice pins on one net and 45 engine pins exceed the 320 ps slew limit
+  at SS.
+- The engine's Liberty models miss flat timing by more than 1% at 802
+  figures at SS and 491 at FF (``make handoff-check``), by up to 12.0 ps at
+  the fetch ports and 68.0 ps on the ``scan_out`` clock-to-output.
 - The ECO stage on a routed database does not work yet.
 - The RTL turns a level around in 32 cycles plus the fetch latency (bench
   run ``test=lookup``) against a budget of 24. The sustained rate still

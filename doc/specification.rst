@@ -633,17 +633,28 @@ the two levels add.
 Clock trees
 -----------
 
-Inside a slice the tree builder makes one tree for ``core_clk`` and its 122
-clock gates, with a buffer at least every 60 um. The SRAM clock pins are
+Inside a slice no horizontal wire can cross the macro band, because the
+slice routes on M1 to M5 and the macros block M4, its horizontal layer. A
+clock net with loads in two pin channels therefore runs up into the logic
+band and back. The root's loads (registers and the 122 clock gates) are
+split by region before the tree is built: the logic band and each of the
+three pin channels get a buffer of their own, a channel's at its mouth, and
+the tree builder makes and balances one tree below each, with a buffer at
+least every 60 um. A point over a macro column belongs to the band once it
+is above that column, and a point between two columns once it is above
+both. The SRAM clock pins are
 taken off the clock while the tree is built, because the tree builder
 otherwise balances them on a macro tree of their own. Each then gets a clock
 buffer of its own beside its pins, fed from the ancestor of its nearest leaf
 that sets it nearest 40 ps ahead of the registers' mean at SS, since the
 registers behind clock gates that launch the SRAM addresses come early. The
 tree's wires are estimated on M5, and clock nets are routed on M4 and M5.
-A clock net whose estimated slew exceeds 150 ps at any load (at SS) is split
-into groups of about four loads behind buffers of their own, halfway to a
-group that lies more than 30 um away.
+After the tree, a leaf buffer that the tree builder left in another region
+than the centre of its registers moves to that centre, so that the long
+wire is the branch's, with a single load. A clock net whose estimated slew
+exceeds 150 ps at any load (at SS) is split into groups of about four loads
+behind buffers of their own, halfway to a group that lies more than 30 um
+away.
 
 The fetch link's registers stand on the outer edge, across the slice from
 the clock pin, and the tree reaches them about 100 ps after the mean. After
@@ -652,14 +663,16 @@ clock gate move with their gate to a second branch. Each branch is a buffer
 fed from the ancestor net of its old leaf, at the place along that net where
 its registers' mean arrival at SS comes closest to its target, among the
 places where their clock slew stays under 50 ps and their mean within 40 ps
-of the registers' mean. The request output registers aim 30 ps ahead of the
-mean of all registers, which the output budget gains. The response input
-registers aim at the mean, because an early capture takes the same time
-from the input budget, which counts from the mean.
+of the port registers' mean. Every branch aims at the mean of the port
+registers, from which the port budgets and the port skew limit count and
+which came 17 ps after the mean of all registers once the tree was built by
+region. The request output registers aim 30 ps ahead of it, which the
+output budget gains. The response input registers aim at the mean, because
+an early capture takes the same time from the input budget.
 
-Every other port register whose clock arrives more than 25 ps from the mean
-after the tree moves in the same way, in groups of about twelve by place,
-to branches aimed at the mean. The port skew limit is 50 ps, and the
+Every other port register whose clock arrives more than 40 ps from that
+mean after the tree moves in the same way, in groups of about twelve by
+place, to branches aimed at the mean. The port skew limit is 50 ps, and the
 visited pipeline's spine-edge registers had come 74 ps late on deep leaves.
 
 Once every branch hangs on the tree, a clock net with 12 loads or more
@@ -691,7 +704,12 @@ spine's tree until the spine's mean arrival is as far behind the slices'
 registers at one corner as it is ahead at the other. The trunk and the
 slice's tree keep their wire delay at every corner, which no buffer chain
 does, and a BUFx2 (RVT) chain left the spine 71 ps ahead at FF when it was
-balanced at SS.
+balanced at SS. The chain is inserted at one point and legalized with the
+rest of the tree, which left the spine 65 ps later than the slices'
+registers at SS (run E8). Once the cells are legal, stages nearest the port
+are taken out again while the spine stays more than half a stage later.
+The crossbar's and the walker's gates are ICGx5 like the trunk gate, because
+an ICGx1 drove the crossbar's tree at 229 ps of slew.
 
 The query control's ``clock_enable`` register drives the enables of the
 trunk, crossbar and walker gates. Its input logic gathers every slice's
@@ -735,6 +753,13 @@ the strip's 70 ps.
      - 500 ps
      - 500 ps
      - registered at both ends, half the period each side
+
+The slice keeps hold delay cells at its input pins, whose delay grows
+steeply with the edge that reaches them, and its timing model does not show
+this to the engine. In flat timing of layouts R5 and E7 a crossbar input at
+256 ps of slew took 510 ps through one such cell. The engine therefore holds
+the edge at every slice input to 150 ps after global routing, with a
+repeater halfway along a slower wire, against its general limit of 320 ps.
 
 The spine's ``scan_in`` ports reach only the scan inputs of the first flops
 of the slice chains, which the scan multiplexers ignore while ``scan_en`` is

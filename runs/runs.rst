@@ -290,6 +290,86 @@ parasitics, are in ``runs/signoff.csv``.
      - 0 (router)
      - 26,258 after the tree
      - Closure pass after sign-off S4 and S5
+   * - R6a
+     - ``pqe_slice``, clock regions
+     - global routing, stopped
+     - +15.9 (global routes)
+     - 0
+     - +5.8 (global routes)
+     - 0
+     - not run
+     - not read
+     - Slice clock by region and engine repairs
+   * - R6b
+     - ``pqe_slice``, leaf buffers in their registers' region
+     - global routing, stopped
+     - +17.6 (global routes)
+     - 0
+     - +7.7 (global routes)
+     - 0
+     - not run
+     - not read
+     - Slice clock by region and engine repairs
+   * - R6c
+     - ``pqe_slice``, regions judged per macro column
+     - global routing, stopped
+     - +5.1 (global routes)
+     - 0
+     - +6.3 (global routes)
+     - 0
+     - not run
+     - not read
+     - Slice clock by region and engine repairs
+   * - R6d
+     - ``pqe_slice``, branches aimed at the port registers' mean
+     - see the record
+     - +8.8 (global routes)
+     - 0
+     - +5.2 (global routes)
+     - 0
+     - see the record
+     - 24,392 after the tree
+     - Slice clock by region and engine repairs
+   * - E8a
+     - ``pqe_engine`` on R5's views, ICGx5 gates, slice input repeaters
+     - global routing, stopped
+     - -14.3 (global routes)
+     - -89.5 (global routes)
+     - +10.0 (global routes)
+     - 0
+     - not run
+     - 26,696 after global routing
+     - Slice clock by region and engine repairs
+   * - E8c
+     - ``pqe_engine``, spine stages taken out once placed
+     - see the record
+     - +5.0 (global routes)
+     - 0
+     - +10.0 (global routes)
+     - 0
+     - see the record
+     - 26,272 after the tree
+     - Slice clock by region and engine repairs
+   * - R7
+     - ``pqe_slice``, release 1.0, flow of R5
+     - detailed routing, fill and GDS
+     - -17.2 (sign-off S9)
+     - -154.3 (sign-off S9)
+     - -1.8 (sign-off S9)
+     - 0
+     - 0
+     - 25,240 placed
+     - Release 1.0
+   * - E9
+     - ``pqe_engine``, release 1.0, from R7's views
+     - detailed routing, fill and GDS
+     - -21.9 (sign-off S10)
+     - -21.9 (sign-off S10)
+     - -10.0 (sign-off S10)
+     - 0
+     - 0 (router)
+     - 26,327 placed
+     - Release 1.0
 
 The bench figures come from ``signoff run signoff/pqe_engine.toml --only
 bench`` at a probe queue depth of 64 (run B2): 5,192 probes per thousand

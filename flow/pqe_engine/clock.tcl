@@ -153,6 +153,32 @@ namespace eval ::engine_clock {
     utl::error FLW 960 "no register found behind the trunk gate's enable"
   }
 
+  # mean arrival at the slices' registers: their clock pins plus the
+  # insertion delay that the slice's timing view records
+  proc slice_registers { corner } {
+    set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == pqe_slice" *] -filter "name == core_clk"]
+    set file [file join $::env(SLICE_VIEW_DIR) pqe_slice_$corner.latency]
+    if { ![file exists $file] } {
+      utl::error FLW 957 "$file with the slice's insertion delay is missing"
+    }
+    set channel [open $file]
+    set latency [string trim [read $channel]]
+    close $channel
+    return [expr { [::clock_tree::mean_arrival $slice_pins $corner] + $latency }]
+  }
+
+  # the spine's registers, clock gates left out
+  proc spine_registers { } {
+    set pins {}
+    foreach pin [sta::all_registers -clock_pins] {
+      set cell [get_property [$pin instance] ref_name]
+      if { ![string match ICG* $cell] && $cell ne "pqe_slice" } {
+        lappend pins $pin
+      }
+    }
+    return $pins
+  }
+
   proc worst_setup { pins } {
     set path [lindex [find_timing_paths -path_delay max -corner slow -to $pins] 0]
     if { $path eq "" } {
@@ -198,25 +224,10 @@ foreach name { u_crossbar_gate.u_icg u_walker_gate.u_icg } {
 # slice's insertion delay comes from its timing view's record.
 proc ::clock_tree::after_tree { } {
   set block [ord::get_db_block]
-  set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == pqe_slice" *] -filter "name == core_clk"]
   foreach corner { slow fast } {
-    set file [file join $::env(SLICE_VIEW_DIR) pqe_slice_$corner.latency]
-    if { ![file exists $file] } {
-      utl::error FLW 957 "$file with the slice's insertion delay is missing"
-    }
-    set channel [open $file]
-    dict set target $corner [expr { [::clock_tree::mean_arrival $slice_pins $corner] + [string trim [read $channel]] }]
-    close $channel
+    dict set target $corner [::engine_clock::slice_registers $corner]
   }
-
-  # the spine's registers, clock gates left out
-  set spine_pins {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set cell [get_property [$pin instance] ref_name]
-    if { ![string match ICG* $cell] && $cell ne "pqe_slice" } {
-      lappend spine_pins $pin
-    }
-  }
+  set spine_pins [::engine_clock::spine_registers]
 
   # No buffer chain tracks the trunk's and the slice's wires exactly from SS
   # to FF. The spine is balanced at SS, where the fetch inputs' setup binds,
@@ -284,22 +295,10 @@ proc ::clock_tree::after_tree { } {
 # stage.
 proc ::clock_tree::after_placement { } {
   set block [ord::get_db_block]
-  set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == pqe_slice" *] -filter "name == core_clk"]
-  set channel [open [file join $::env(SLICE_VIEW_DIR) pqe_slice_slow.latency]]
-  set slice_latency [string trim [read $channel]]
-  close $channel
-  set spine_pins {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set cell [get_property [$pin instance] ref_name]
-    if { ![string match ICG* $cell] && $cell ne "pqe_slice" } {
-      lappend spine_pins $pin
-    }
-  }
-
+  set spine_pins [::engine_clock::spine_registers]
   set root [$block findNet core_clk]
   while { 1 } {
-    set gap [expr { [::clock_tree::mean_arrival $spine_pins slow]
-      - [::clock_tree::mean_arrival $slice_pins slow] - $slice_latency }]
+    set gap [expr { [::clock_tree::mean_arrival $spine_pins slow] - [::engine_clock::slice_registers slow] }]
     utl::info FLW 989 [format "spine registers %.1f ps after the slices' registers at SS once placed" $gap]
     set first ""
     foreach iterm [$root getITerms] {
