@@ -94,3 +94,7 @@ summary figures of that flat timing equal those of the release's own.
 The parent lookup took 7 cycles in every slice in the bench on RTL and in
 the gate-level run of the final netlist inside S10 (``test=workload``, every
 seed: ``lookup_cycles_max`` and ``lookup_cycles_min`` both 7).
+
+The pictures ``runs/pqe_engine_route.png`` and ``runs/pqe_slice_route.png``
+show layouts E9 and R7, drawn by ``make pqe_engine-route-image`` and ``make
+pqe_slice-route-image`` in the release checkout after the run.
