@@ -119,5 +119,11 @@ signoff`` was run again in the same checkout, where it went on from the
 engine's global route. Later, with the release's sign-off sessions running,
 the same killer stopped R6d's router after two hours on 4 threads, in its
 fourth optimization iteration with 53 violations left. R6d was routed again
-from its global route on 7 threads. E8c was not routed in this pass, so its
-changes are judged at global routing only.
+from its global route on 7 threads. The router's iterations repeated the
+first run's (6,327 violations after the first), and at the end of this pass
+it was in its fourth iteration with 771 violations left, so R6d has not
+been signed off. E8c was not routed in this pass, so its changes are judged
+at global routing only. The engine's clock script was then reorganized
+without a change of function, and its clock tree stage run again from E8's
+placement gave the same figures as E8c (spine 3.4 ps after the slices'
+registers, setup +8.1 ps at SS, hold +8.7 ps at FF).
