@@ -54,12 +54,15 @@ if { [env_var_exists_and_non_empty BLOCK_INPUT_SLEW] } {
 }
 
 # test ports, with the case analysis lifted as after placement
+# Repair keeps the placement stage's margins. Without them a BUFx10 net of 111
+# loads passed here at 298 ps and was routed at 419 ps against the 320 ps
+# limit (slice layouts R6d and R7).
 if { $::env(SCAN_CHAINS) > 0 } {
   set test_ports [get_ports [list $::env(SCAN_ENABLE) $::env(CLOCK_GATE_TEST_ENABLE)]]
   unset_case_analysis $test_ports
   set_input_delay -clock [lindex [all_clocks] 0] 0 $test_ports
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   read_sdc $::env(CLOSURE_SDC)
   set_propagated_clock [all_clocks]
 }
