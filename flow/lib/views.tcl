@@ -1,6 +1,6 @@
-# Hand-off views of a finished block, one corner to a session, so that no
-# corner takes another's clock-to-output: Liberty at VIEW_CORNER, and at the
-# slow corner the abstract, the netlist, the SPEF and the constraints.
+# Hand-off views of a finished block at the slow corner: the abstract, the
+# netlist, the SPEF and the constraints. The Liberty is written apart, one
+# corner to a session, from the flat design.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set corner $::env(VIEW_CORNER)
@@ -24,12 +24,7 @@ rename views_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-
-if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  write_verilog -remove_cells [find_physical_only_masters] $views/$design.v
-  write_sdc -no_timestamp $views/$design.sdc
-  file copy -force $::env(VIEW_SPEF) $views/$design.spef
-}
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
+write_verilog -remove_cells [find_physical_only_masters] $views/$design.v
+write_sdc -no_timestamp $views/$design.sdc
+file copy -force $::env(VIEW_SPEF) $views/$design.spef

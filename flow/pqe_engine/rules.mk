@@ -70,14 +70,19 @@ ENGINE_HANDOFF_CORNERS = slow typical fast
 .PHONY: pqe_engine-handoff
 pqe_engine-handoff: pqe_engine-final
 	mkdir -p $(ENGINE_HANDOFF)/logs
+	$(pqe_engine_ORFS) run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views \
+	  LOG_DIR=$(ENGINE_HANDOFF)/logs VIEW_CORNER=slow VIEWS_DIR=$(ENGINE_HANDOFF) \
+	  VIEW_ODB=$(pqe_engine_RESULTS)/6_final.odb VIEW_SPEF=$(pqe_engine_RESULTS)/6_final.spef \
+	  VIEW_SDC=constraints/pqe_engine_func.sdc VIEW_EXTRA_LIBS_SLOW=$(SLICE_VIEWS_DIR)/pqe_slice_slow.lib
 	@set -e; for corner in $(ENGINE_HANDOFF_CORNERS); do \
-	  $(pqe_engine_ORFS) run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    LOG_DIR=$(ENGINE_HANDOFF)/logs VIEW_CORNER=$$corner VIEWS_DIR=$(ENGINE_HANDOFF) \
-	    VIEW_ODB=$(pqe_engine_RESULTS)/6_final.odb VIEW_SPEF=$(pqe_engine_RESULTS)/6_final.spef \
-	    VIEW_SDC=constraints/pqe_engine_func.sdc \
-	    VIEW_EXTRA_LIBS_SLOW=$(SLICE_VIEWS_DIR)/pqe_slice_slow.lib \
-	    VIEW_EXTRA_LIBS_TYPICAL=$(SLICE_VIEWS_DIR)/pqe_slice_typical.lib \
-	    VIEW_EXTRA_LIBS_FAST=$(SLICE_VIEWS_DIR)/pqe_slice_fast.lib; \
+	  $(ENGINE_LIBERTY_LIBRARIES); \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_SDC=constraints/pqe_engine_func.sdc \
+	    VIEW_NETLISTS="$(SLICE_RESULTS)/6_final.v $(pqe_engine_RESULTS)/6_final.v" \
+	    VIEW_SPEF=$(pqe_engine_RESULTS)/6_final.spef VIEW_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	    VIEW_LIBERTY=$(ENGINE_HANDOFF)/pqe_engine_$$corner.lib \
+	    sta -no_init -no_splash -threads 1 -exit flow/pqe_engine/flat_liberty.tcl \
+	    > $(ENGINE_HANDOFF)/logs/liberty_$$corner.log 2>&1 \
+	    || { tail -20 $(ENGINE_HANDOFF)/logs/liberty_$$corner.log; exit 1; }; \
 	done
 	@set -e; for mode in $(pqe_engine_MODES); do \
 	  $(pqe_engine_ORFS) run RUN_SCRIPT=flow/lib/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
@@ -93,3 +98,13 @@ pqe_engine-handoff: pqe_engine-final
 	  test -s $(ENGINE_HANDOFF)/$$view || { echo "missing view $$view"; exit 1; }; done
 
 EXTRA_TARGETS += pqe_engine-handoff
+
+# The flat session for the engine's Liberty reads the slice's cell libraries
+# at each corner, with the SRAMs' views. The query runs as a plain make, so
+# that make -n does not start the sessions.
+ENGINE_LIBERTY_SETTINGS = MAKEFLAGS= make --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=flow/pqe_slice/config.mk WORK_HOME=$(ENGINE_HANDOFF)/orfs
+ENGINE_LIBERTY_LIBRARIES = variable=$$(case $$corner in slow) echo WC;; typical) echo TC;; fast) echo BC;; esac)_NLDM_LIB_FILES; \
+  libs="$$($(ENGINE_LIBERTY_SETTINGS) print-$$variable | sed -n "s/^$$variable: //p") \
+  $$($(ENGINE_LIBERTY_SETTINGS) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')"; \
+  test -n "$$libs" || { echo "no $$corner libraries"; exit 1; }
