@@ -5,6 +5,17 @@ source [file join [file dirname [info script]] ../lib/clock.tcl]
 set_wire_rc -clock -layer M5
 
 ::clock_tree::detach_macro_clocks
+
+# The gated branches set the slice's insertion delay, because the tree
+# builder delays every free branch to meet them. The RTL's ICGx1 drove the
+# first buffer of its subtree at 76 ps of slew and 45 ps of delay at SS
+# (run R6d), and its registers came 119 ps after its clock pin on average,
+# so every gate takes an ICGx3 before the tree is built.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" } {
+    $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+  }
+}
 ::clock_tree::note_gates
 
 # The slice routes on M1 to M5, so no horizontal wire crosses the macro
