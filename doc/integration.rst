@@ -266,10 +266,14 @@ Delivered views
 ---------------
 
 ``make pqe_engine-handoff`` builds the views into
-``build/pqe_engine/handoff`` from the final engine database. The models are
-written one corner a session, so that no corner takes another's
-clock-to-output, each from the cell libraries and slice model of its corner
-and the functional constraints with every ``set_driving_cell`` dropped.
+``build/pqe_engine/handoff`` from the final engine database. The Liberty
+models are written one corner a session, so that no corner takes another's
+clock-to-output. Each is written by ``sta`` from the flat design, with both
+levels' final netlists, the engine's SPEF and the slice's SPEF in every
+instance, the cell libraries of its corner, and the functional constraints
+with every ``set_driving_cell`` and the on-chip variation derates dropped.
+Written from the slice's own model instead, the release 1.0 views stood up
+to 68 ps from flat timing.
 
 =============  ==================================  ==========================
 View           File                                Corner

@@ -84,13 +84,14 @@ foreach net [$block getNets] {
 }
 
 # repair
-# Buffer removal is skipped: on extracted parasitics it crashed the resizer
-# (stitchTrees), and a routed buffer is better left in place.
+# Setup is repaired by sizing and Vt alone. Buffer removal crashed the
+# resizer on extracted parasitics (stitchTrees), and its buffering and
+# cloning stopped with RSZ-0074, since the routed database holds guides and
+# not global routes. Hold is mended by delay cells below.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_buffering \
+  -skip_gate_cloning -verbose
 
 # delay cells for the hold misses that repair_timing leaves
 # Each is kept only if the endpoint still meets setup with the block's margin,
@@ -204,77 +205,24 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-set rerouted 0
-dict for { name net } $touched {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-utl::info FLW 984 "[dict size $touched] nets changed, $rerouted of them still had wires"
+utl::info FLW 984 "[dict size $touched] nets changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
-# The router takes every net that has guides for a net to route, and the
-# routed database keeps the guides of every net, so a detailed route on it
-# assigned tracks to all nets again. Only the changed nets keep theirs.
-set ::saved_guides [dict create]
-set cleared 0
+# Read over wires that it had not routed itself, the detailed router broke
+# them into zero-length segments and reached 889,825 violations in its first
+# iteration, with the changed nets' wires alone destroyed (run X4). Every
+# signal net's wires are destroyed, and the router works from the guides,
+# which keep the global routes of the unchanged nets.
+set destroyed 0
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL" } {
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    dict set ::saved_guides [$net getName] $guides
-    $net clearGuides
-    incr cleared
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
-utl::info FLW 991 "guides cleared on $cleared routed nets that did not change"
+utl::info FLW 991 "wires of $destroyed signal nets destroyed, guides kept"
 
 # detailed routing
-# The router can stop with DRT-1231 on a pin of a net that was not touched,
-# whose access changed beside a new cell. Its wires are removed and the
-# routing is run again.
-proc route_changes { arguments } {
-  set block [ord::get_db_block]
-  for { set attempt 1 } { 1 } { incr attempt } {
-    utl::teeStringBegin
-    set failed [catch { detailed_route {*}$arguments } message]
-    set log [utl::teeStringEnd]
-    if { !$failed } {
-      return
-    }
-    set pins {}
-    foreach { line pin } [regexp -all -inline -- {Pin (\S+) does not have access point} $log] {
-      dict set pins $pin 1
-    }
-    if { $attempt > 3 || [dict size $pins] == 0 } {
-      error $message
-    }
-    foreach pin [dict keys $pins] {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
-      if { $inst eq "NULL" } {
-        error "$message: $pin is not a cell pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      if { [dict exists $::saved_guides [$net getName]] } {
-        foreach guide [dict get $::saved_guides [$net getName]] {
-          lassign $guide layer via_layer congested x0 y0 x1 y1
-          odb::dbGuide_create $net $layer $via_layer [odb::Rect $x0 $y0 $x1 $y1] $congested
-        }
-      }
-      utl::warn FLW 985 "$pin has no access point, net [$net getName] is routed again"
-    }
-  }
-}
-
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(OBJECTS_DIR)/5_4_eco_maze.log]
 if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
   lappend arguments {*}$::env(DETAILED_ROUTE_ARGS)
@@ -289,16 +237,16 @@ if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   lappend arguments -save_guide_updates -verbose 1
 }
-route_changes $arguments
+detailed_route {*}$arguments
 
 if { ![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
   set round 1
   if { [repair_antennas] } {
-    route_changes $arguments
+    detailed_route {*}$arguments
   }
   while { [check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
     repair_antennas
-    route_changes $arguments
+    detailed_route {*}$arguments
     incr round
   }
 }
@@ -334,5 +282,5 @@ if { [llength $worse] > 0 } {
 
 write_db $::env(ECO_OUTPUT)
 write_sdc -no_timestamp $output_sdc
-utl::info FLW 990 [format "ECO done in %.1f minutes: %d delay cells, %d cells added, %d resized, %d nets rerouted" \
-  [expr { ([clock seconds] - $start) / 60.0 }] $delay_cells $added $resized [dict size $touched]]
+utl::info FLW 990 [format "ECO done in %.1f minutes: %d delay cells, %d cells added, %d resized, %d nets changed, %d routed again" \
+  [expr { ([clock seconds] - $start) / 60.0 }] $delay_cells $added $resized [dict size $touched] $destroyed]

@@ -1,0 +1,57 @@
+ECO stage on the routed database
+================================
+
+The ECO stage (``flow/lib/eco.tcl``, make target ``BLOCK-eco``) takes a
+level's routed database, extracts it, and mends the setup and hold misses
+that remain, before the finish stage writes the GDS. Runs X1 to X3 had
+left it off the path to the GDS (see the closure record). X4 and X5 follow
+the sequence of an ECO round: extraction read for each corner,
+``remove_fillers``, ``global_route -start_incremental``, the repairs,
+``detailed_placement`` with every unchanged cell locked, the changed nets'
+wires destroyed, ``global_route -end_incremental`` and ``detailed_route``.
+
+X4, slice layout R7
+-------------------
+
+X4 ran on a copy of the release layout R7 (sign-off S9) with 4 threads.
+Its extraction read setup -17.2 ps at SS (TNS -154.3 ps) and hold -0.8 ps
+at FF (TNS -1.2 ps), against -17.2 ps and -1.8 ps in S9.
+
+The first attempt stopped in setup repair, in the resizer's rebuffering::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver u_probe_queue.read_pointer\[0\]$_SDFF_PN0_/QN
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_lookup.read_select\[1\]$_DFF_P_/QN'
+      and net '_04001_' at grid (75525, 41895): found route to 1 pins, expected 3
+
+The routed database holds the router's guides, not global routes, so the
+resizer can't buffer or clone on it. Setup is now repaired by sizing and
+Vt alone (``-skip_buffering -skip_gate_cloning``), and hold by the stage's
+own delay cells, each kept only where its endpoint still meets setup with
+the block's margin.
+
+The second attempt resized 11 cells (the resizer's own figure for setup
+then read +15.7 ps) and added 62 hold delay cells in two rounds, which
+changed 146 nets. The guides of every net were kept, unlike X3. The router
+read the unchanged nets' wires and broke some of them into zero-length
+segments, its first iteration ended with 889,825 violations, and the
+process then stopped with signal 11 after 19 minutes::
+
+    Completing 100% with 889825 violations.
+    Error2: bp.y() >= ep.y()( 56169 90765 ) ( 56169 90765 )
+    Error: checkConnectivity break, net fetch_rsp_data[4]
+    Segmentation fault
+
+A fresh route of the slice has about 6,300 violations after its first
+iteration, so the router cannot take over wires that it did not route in
+the same session, whether the unchanged nets keep their guides (X4) or not
+(X3).
+
+X5: every signal wire destroyed, the guides kept
+------------------------------------------------
+
+The stage now destroys the wires of every signal net once the incremental
+global route has given the changed nets their guides, and the router works
+from the guides of all nets, which keep the unchanged nets' global routes.
+This costs a detailed route of the whole block, about an hour for the
+slice on 8 threads, and is done only where the routed database misses
+setup or hold.
