@@ -27,8 +27,6 @@ set fetch_outputs [get_ports {fetch_req_valid fetch_req_vertex[*] fetch_rsp_read
 set spine_inputs [get_ports {xbar_out_credit xbar_in_valid[*] xbar_in_data[*] lookup_req_valid lookup_req_side lookup_req_index[*] ctrl_valid ctrl_command[*] ctrl_side ctrl_vertex[*]}]
 set spine_outputs [get_ports {xbar_out_valid xbar_out_data[*] xbar_in_credit lookup_rsp_valid lookup_rsp_parent[*] stat_done stat_count[*] stat_overflow stat_meet_valid stat_meet_vertex[*] stat_idle}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
-# the engine's trunk drives each slice clock pin from a BUFx12f row buffer
-set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L [get_ports core_clk]
 set_load 5 $fetch_outputs
 set_load 10 [concat $spine_outputs [get_ports {scan_out[*]}]]
 

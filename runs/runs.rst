@@ -370,6 +370,66 @@ parasitics, are in ``runs/signoff.csv``.
      - 0 (router)
      - 26,327 placed
      - Release 1.0
+   * - R8
+     - ``pqe_slice``, R6d's tree, repair after global routing with margins
+     - detailed routing, fill and GDS
+     - +8.8 (sign-off S11)
+     - 0
+     - +1.6 (sign-off S11)
+     - 0
+     - 0
+     - 25,109 after global routing
+     - Slice layouts R8 and R9, engine layouts E10 and E11
+   * - R9a
+     - ``pqe_slice``, ICGx3 gates, BUFx12f clock driver, cluster size 30
+     - global routing, stopped
+     - +14.3 (global routes)
+     - 0
+     - +8.5 (global routes)
+     - 0
+     - not run
+     - 24,911 after global routing
+     - Slice layouts R8 and R9, engine layouts E10 and E11
+   * - R9b
+     - ``pqe_slice``, ICGx3 gates, BUFx12f clock driver
+     - @R9BSTAGE@
+     - -10.6 (global routes)
+     - -42.9 (global routes)
+     - +7.8 (global routes)
+     - 0
+     - @R9BDRC@
+     - @R9BCELLS@
+     - Slice layouts R8 and R9, engine layouts E10 and E11
+   * - E10
+     - ``pqe_engine`` on views of R6d's global route
+     - detailed routing, stopped
+     - +10.0 (global routes)
+     - 0
+     - +10.0 (global routes)
+     - 0
+     - not read
+     - not read
+     - Slice layouts R8 and R9, engine layouts E10 and E11
+   * - E11
+     - ``pqe_engine`` on R8's views
+     - @E11STAGE@
+     - @E11SETUP@
+     - @E11TNS@
+     - @E11HOLD@
+     - 0
+     - @E11DRC@
+     - @E11CELLS@
+     - Slice layouts R8 and R9, engine layouts E10 and E11
+   * - X4
+     - ECO on a copy of R7, changed nets' wires destroyed
+     - detailed routing, crashed
+     - -17.2 before (extraction)
+     - -154.3 before
+     - -0.8 before
+     - 0
+     - 889,825 after the first iteration
+     - 62 cells added, 11 resized
+     - ECO stage on the routed database
 
 The bench figures come from ``signoff run signoff/pqe_engine.toml --only
 bench`` at a probe queue depth of 64 (run B2): 5,192 probes per thousand
