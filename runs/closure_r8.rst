@@ -143,3 +143,116 @@ figures, so E10's spine would have stood about 45 ps after R8's registers,
 which the fetch inputs' budget and the slice-to-spine hold pay for. E10 was
 stopped in its router's late iterations (5 violations), and E11 built the
 engine's tree again from R8's routed views.
+
+E11: engine on R8's views
+-------------------------
+
+E11 starts from E8's placement and builds the tree from R8's views. The
+spine's delay chain took 13 BUFx24 (SLVT) stages to meet R8's registers at
+SS, after which two were taken out once the cells were legal (spine
+registers 3.0 ps before the slices' registers at SS). Global routing gave
+setup +5.7 ps at SS and hold +10.0 ps at FF, with 214 slice input pins over
+150 ps of slew before the repeaters and 7 after. The router (7 threads)
+ended with no violation in 65 minutes.
+
+E11's placement was made with R5's abstract of the slice, which differs
+from R8's only in the obstructions on the Vt implant layers (LVTN, LVTP,
+RVTN, RVTP, SLVTN, SLVTP). Sign-off's ``macros`` check compares the two and
+fails on that. A ``make signoff`` from a clean checkout builds the engine's
+floorplan from the current views and has no such difference.
+
+Sign-off S12 on E11, with R8's views and S11b's run for the ``levels``
+check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S10 on E9 (release 1.0)
+     - S12 on E11
+   * - Setup at SS
+     - -21.9 ps, 1 endpoint
+     - -14.3 ps, 3 endpoints (``u_query_control.state[0]`` to ``meet_vertex[13]``)
+   * - Hold at FF
+     - -10.0 ps (row status into query control)
+     - -9.4 ps, 2 endpoints (``scan_in[11]`` to ``u_crossbar.xbar_in_data[120]/SI``)
+   * - Pin slew at SS
+     - 45 pins, 420.2 ps
+     - 2 pins, ``_40509_/B`` 370.9 ps and ``block_input_1529071/A`` 347.2 ps
+   * - Clock slew at TT
+     - 109.9 ps (lockup latch)
+     - pass
+   * - Slice abstract
+     - pass
+     - fails on the implant layers (see above)
+   * - Static IR drop
+     - 1.15% on VDD, 1.06% on VSS
+     - 1.16% on VDD, 1.21% on VSS
+   * - DRC, LVS, routing, die area goal
+     - pass
+     - pass
+   * - Levels (the slice's own run)
+     - fail (S9)
+     - pass (S11b)
+
+S12 ends with SIGNOFF FAIL: ``macros`` fails as above, ``slack`` and
+``electrical`` stay open under their pending rows, and ``clocks`` and
+``levels`` failed only because their pending rows were no longer needed,
+which are now removed. The mutant check passes with three survivors: one
+bit of the visited pipeline's clear word inverted (survivor 5), the visited
+SRAM's write clock inverted (16), and the query control's ``searching``
+condition of the search-probe count held at 1 (92). ``runs/signoff.csv``
+holds the figures of S11b and S12, written by ``signoff run --record``.
+
+Flat timing of R8 and E11 (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func, SS
+     - -38.2 (4 endpoints)
+     - -22.3 (2 endpoints)
+   * - func, FF
+     - +300.4
+     - -40.0 (5 endpoints)
+   * - shift, SS
+     - +134.5
+     - +10.5
+   * - shift, FF
+     - +453.8
+     - -8.1 (1 endpoint)
+
+The worst setup path runs from ``g_slice[7].u_row.lookup_req_valid`` into
+slice 7's ``lookup_req_valid_q`` through two repeaters on the engine's wire
+and three hold delay cells at the slice's input pin, which take 331 ps
+together. The slice puts them there for its own input hold budget, which
+lets an input change at the mean clock arrival. The worst hold paths start
+at ``scan_in[11]`` and end at the scan input of a crossbar register. The
+slices' insertion delay to their fetch registers is 413.9 to 419.4 ps at SS,
+over the 350 ps budget, as R8's tree gave at global routing.
+
+The project's other checks on R8 and E11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make vt-share``
+     - pass
+   * - ``make scan-sim-slice``
+     - pass
+   * - ``make fourstate``
+     - pass
+   * - ``make idle-power``
+     - pass
+   * - ``make handoff-check``
+     - abstract passes; the Liberty, now written from the flat design, is
+       over 1% at 375 figures at SS and 103 at FF (802 and 491 in release
+       1.0), worst 24.6 ps on ``scan_out[0]``; every setup and hold figure
+       of an input is within 1% at both corners, and every figure over is a
+       clock-to-output, later in the model than in flat timing (1.4% at the
+       fetch outputs at SS), for a cause not found

@@ -55,3 +55,15 @@ from the guides of all nets, which keep the unchanged nets' global routes.
 This costs a detailed route of the whole block, about an hour for the
 slice on 8 threads, and is done only where the routed database misses
 setup or hold.
+
+X5 ran on slice layout R9b, whose routed database missed setup. Its
+extraction read setup -9.1 ps at SS (TNS -41.2 ps, 14 endpoints into
+``g_parent[3]``'s SRAM write data and the lookup's response register) and
+hold +5.7 ps at FF. Repair resized 52 cells (51 of them to a faster Vt),
+after which the resizer's own figure for setup read +16.3 ps, and put 37
+hold delay cells where hold had fallen under the 10 ps margin. That changed
+182 nets, and the wires of all 25,339 signal nets were destroyed. The first
+attempt (6 threads) was stopped by the kernel's out-of-memory killer
+(signal 9) in the router's second iteration, while the engine's router and
+sign-off S12 ran beside it. Its first iteration had ended with 9,053
+violations, as a fresh route of the slice does.

@@ -392,13 +392,13 @@ parasitics, are in ``runs/signoff.csv``.
      - Slice layouts R8 and R9, engine layouts E10 and E11
    * - R9b
      - ``pqe_slice``, ICGx3 gates, BUFx12f clock driver
-     - @R9BSTAGE@
+     - detailed routing, fill and GDS
      - -10.6 (global routes)
      - -42.9 (global routes)
      - +7.8 (global routes)
      - 0
-     - @R9BDRC@
-     - @R9BCELLS@
+     - 0 (router)
+     - 24,948 after global routing
      - Slice layouts R8 and R9, engine layouts E10 and E11
    * - E10
      - ``pqe_engine`` on views of R6d's global route
@@ -412,13 +412,13 @@ parasitics, are in ``runs/signoff.csv``.
      - Slice layouts R8 and R9, engine layouts E10 and E11
    * - E11
      - ``pqe_engine`` on R8's views
-     - @E11STAGE@
-     - @E11SETUP@
-     - @E11TNS@
-     - @E11HOLD@
+     - detailed routing, fill and GDS
+     - -14.3 (sign-off S12)
+     - -32.4 (sign-off S12)
+     - -9.4 (sign-off S12)
      - 0
-     - @E11DRC@
-     - @E11CELLS@
+     - 0 (sign-off S12)
+     - 26,985 in the final netlist
      - Slice layouts R8 and R9, engine layouts E10 and E11
    * - X4
      - ECO on a copy of R7, changed nets' wires destroyed
@@ -429,6 +429,16 @@ parasitics, are in ``runs/signoff.csv``.
      - 0
      - 889,825 after the first iteration
      - 62 cells added, 11 resized
+     - ECO stage on the routed database
+   * - X5
+     - ECO on R9b, every signal net routed again from the guides
+     - @X5STAGE@
+     - -9.1 before (extraction)
+     - -41.2 before
+     - +5.7 before
+     - 0
+     - @X5DRC@
+     - 37 cells added, 52 resized
      - ECO stage on the routed database
 
 The bench figures come from ``signoff run signoff/pqe_engine.toml --only

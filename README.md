@@ -9,39 +9,42 @@ seven SRAM macros.
 
 ![routed engine](runs/pqe_engine_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS at full size
-at 1.0 GHz from one `make signoff`, with scan chains at both levels. The RTL
-is frozen, and the engine die is 347.76 x 602.64 um (0.2096 mm2), derived in
-the specification. Every miss stands in `signoff/pending`, the runs in
-`runs/runs.rst`, and the release run in `runs/release_1.0.rst`.
+The slice `pqe_slice` is signed off: sign-off S11b on slice layout R8
+gives SIGNOFF PASS. The engine and flat timing are **not signed off**. Both
+levels are routed to GDS at full size at 1.0 GHz, with scan chains at both
+levels. The RTL is frozen, and the engine die is 347.76 x 602.64 um
+(0.2096 mm2), derived in the specification. Every miss stands in
+`signoff/pending`, the runs in `runs/runs.rst`, and the latest runs in
+`runs/closure_r8.rst`.
 
 ## Targets and results
 
-The figures come from the release run of commit 4720ef8: slice layout R7
-and its sign-off S9, engine layout E9 and its sign-off S10, flat timing and
-the project's own checks on the same layouts.
+The figures come from slice layout R8 and its sign-off S11b, engine layout
+E11 and its sign-off S12, and flat timing and the project's own checks on
+the same two layouts. Both were built with the flow of commit 50f6239, and
+E11 from E8's placement (`runs/closure_r8.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | WNS >= 0 | slice -17.2 ps (SRAM write data, estimate); engine -21.9 ps (query control); flat -55.5 ps (crossbar into slice 0) | S9, S10, `make flat-timing` |
-| Hold at FF | WNS >= 0 | slice -1.8 ps; engine -10.0 ps (row status into query control); flat -19.5 ps (func), -10.0 ps (shift) | S9, S10, `make flat-timing` |
-| Clock skew at port registers | <= 50 ps | slice 89.8 ps; engine pass | S9, S10 |
-| Clock slew | <= 60 ps at TT | slice 297.3 ps (14 pins); engine 109.9 ps (one lockup latch) | S9, S10 |
-| Pin slew | <= 320 ps at SS | slice 119 pins on one net, 419.5 ps; engine 45 pins, 420.2 ps | S9, S10 |
-| Sustained probe rate | >= 4 probes a cycle | 5.192 (whole search 3.149) | bench `test=workload` in S9 and S10 |
-| Parent lookup | <= 8 cycles, same for every slice | 7 in every slice, on RTL and netlist, and 7 register stages in every slice by flat timing | S10, `make flat-timing` |
-| SLVT share | <= 35% of cells | slice 5.0%, engine 9.2% | `make vt-share` |
-| Slice utilization | 54% at RTL freeze | 53.2% placed | R7 |
+| Core clock, setup at SS | WNS >= 0 | slice +8.8 ps (estimate, SRAM paths near); engine -14.3 ps (query control, 3 endpoints); flat -38.2 ps (row register into slice 7) | S11b, S12, `make flat-timing` |
+| Hold at FF | WNS >= 0 | slice +1.6 ps; engine -9.4 ps (`scan_in[11]` into a crossbar register); flat -40.0 ps (func), -8.1 ps (shift) | S11b, S12, `make flat-timing` |
+| Clock skew at port registers | <= 50 ps | slice 37.4 ps; engine pass | S11b, S12 |
+| Clock slew | <= 60 ps at TT | slice 47.5 ps; engine pass | S11b, S12 |
+| Pin slew | <= 320 ps at SS | slice 299.1 ps at most; engine 2 pins over, 370.9 ps | S11b, S12 |
+| Sustained probe rate | >= 4 probes a cycle | 5.192 (whole search 3.149) | bench `test=workload` in S11b and S12 |
+| Parent lookup | <= 8 cycles, same for every slice | 7 in every slice, on RTL and netlist | S11b, S12 |
+| SLVT share | <= 35% of cells | slice 5.3%, engine 8.6% | `make vt-share` |
+| Slice utilization | 54% at RTL freeze | 53.2% placed | release layout R7 |
 | Channels between slice rows | <= 12 um | 4.32 um | engine floorplan |
-| Slice fetch insertion | <= 350 ps at SS | 335.3 to 340.4 ps mean, 347.0 ps at most | `make flat-timing` |
-| Coverage | >= 90% lines and branches | pass at both levels | S9, S10 |
+| Slice fetch insertion | <= 350 ps at SS | 413.9 to 419.4 ps | `make flat-timing` |
+| Coverage | >= 90% lines and branches | pass at both levels | S11b, S12 |
 | Four-state reset check | no control output unknown | pass | `make fourstate` |
 | Scan shift simulation | every chain flushes | slice 2 chains of 2,031; engine 16 chains of 2,383 or 2,384, two lockup latches | `make scan-sim-slice`, `make scan-sim-engine` |
-| Idle power | <= 15% of full load | 7.8%, 2.885 of 37.079 mW (estimate, SRAM power left out) | `make idle-power` |
-| Static IR drop | 1% slice, 2% engine | slice 0.50%; engine 1.15% (VDD) and 1.06% (VSS) | S9, S10 |
-| Routing, DRC, LVS | pass | pass at both levels | S9, S10 |
-| Die area | <= 209,575 um2 | 209,574 um2 | S10 |
-| Hand-off views | abstract and Liberty agree with the layout and flat timing within 1% | abstract passes; Liberty off by more than 1% at 802 figures at SS | `make handoff-check` |
+| Idle power | <= 15% of full load | 7.5%, 2.878 of 38.205 mW (estimate, SRAM power left out) | `make idle-power` |
+| Static IR drop | 1% slice, 2% engine | slice 0.34%; engine 1.16% (VDD) and 1.21% (VSS) | S11b, S12 |
+| Routing, DRC, LVS | pass | pass at both levels | S11b, S12 |
+| Die area | <= 209,575 um2 | 209,574 um2 | S12 |
+| Hand-off views | abstract and Liberty agree with the layout and flat timing within 1% | abstract passes; Liberty over 1% at 375 clock-to-output figures at SS, 24.6 ps at most | `make handoff-check` |
 
 Figures that rest on the SRAM macros' timing or power are estimates, because
 the kit gives those macros a typical view only.
@@ -50,29 +53,30 @@ the kit gives those macros a typical view only.
 
 Release 1.0 is commit 4720ef8, built by `make signoff` in a clean clone on 8
 cores (`runs/release_1.0.rst`). It is not signed off: both levels end with
-SIGNOFF FAIL, flat timing fails, and the other own checks pass. The run
-stopped once when the engine's router was killed for memory and was resumed
-in the same checkout (5 h 9 min in all).
+SIGNOFF FAIL, flat timing fails, and the other own checks pass. The layouts
+R8 and E11 above were built after it and have not been through a release
+run.
 
 ## Open items
 
-- Slice clocks: the tree crosses the macro band through the logic band, so
-  port skew (89.8 ps) and clock slew (297.3 ps) miss. Commit 39e77a4 builds
-  one tree for each pin channel and the band (run R6d), which read 26.6 ps
-  from the port registers' mean and 60 ps of clock slew at SS by global
-  routing. It raises the slice's insertion delay to about 410 ps at the
-  fetch request registers, over the 350 ps budget, and it has not yet been
-  routed to sign-off.
-- Engine: the meeting capture in query control, a hold miss at the status
-  row registers, 45 crossbar output pins over the slew limit and the
-  lockup latch's clock slew. Commit cd03c01 sizes the crossbar's and
-  walker's clock gates, trims the spine's delay chain once placed, adds
-  repeaters on slow slice inputs and moves the lockup latch (run E8c,
-  +5.0 ps setup and +10.0 ps hold at global routing), not yet signed off.
-- Flat timing into the slices' crossbar input registers, through hold delay
-  cells at the slice pins that the slice's timing model does not show.
-- The engine's Liberty models differ from flat timing by more than 1%.
-- The ECO stage on a routed database does not work after three attempts.
+- Engine: setup at the meeting capture in query control (-14.3 ps), hold on
+  a scan input into the crossbar (-9.4 ps), two pins over the slew limit,
+  and the slice abstract check, which fails because E11 reused a placement
+  made with an older slice abstract that differs on the Vt implant layers.
+- Flat timing: setup into slice 7's lookup request register through the
+  slice's input hold delay cells, and hold from a scan input at FF.
+- The slice's clock gates are ICGx3 from commit 8f4c467, which brings the
+  slice's registers about 60 ps earlier by global routing (run R9b); R8
+  predates it and misses the 350 ps insertion budget at the fetch registers.
+- The engine's Liberty models differ from flat timing by more than 1% at
+  its outputs.
+- The ECO stage now routes every net again from the kept guides (run X5).
+- The mutant runs pass with survivors that no bench test kills yet. At the
+  slice (S11b): the clock of one parent SRAM inverted, and the slice
+  control's command start condition held at 1. At the engine (S12): one bit
+  of the visited pipeline's clear word inverted, the visited SRAM's write
+  clock inverted, and the query control's search-probe count enabled
+  outside the search.
 - The spine synthesizes to about 24,000 cells, against an estimate of 15,000
   in the plan. The locked size limit of the top level is met.
 - The RTL turns a level around in 32 cycles plus the fetch latency (bench
