@@ -23,7 +23,7 @@ on slew, 10% on capacitance) the net is split, and no pin reads more than
 R8 is R6d's tree stage followed by that repair. Its global route gave the
 same slack as R6d (setup +8.8 ps at SS, hold +5.2 ps at FF), and the
 detailed router (8 threads) ended with no violation after its seventh
-stubborn-tile iteration, in 70 minutes.
+stubborn-tile iteration, in 72 minutes.
 
 Sign-off S11 on R8 ran every check and failed only on the three pending
 rows that it no longer needed (``nothing fails under the pending row``).
@@ -129,6 +129,13 @@ S9's: the write data of ``g_parent[3]``'s SRAM from its update queue's read
 pointer (6 endpoints, -42.9 ps in all), a path that takes the 40 ps by which
 the SRAM clocks lead the registers. R9a met it by 14.3 ps. The cluster size
 is not kept, since one trial gives no reason for it.
+
+R9b was then routed (8 threads, no violation) and taken through the ECO
+stage, whose record (run X5) gives the figures. Its extraction before the
+ECO read setup -9.1 ps at SS and hold +5.7 ps at FF. Sign-off S13 on the
+ECO's output passed slack (setup +16.2 ps, hold +5.6 ps at FF) and clocks
+(port skew 23.1 ps, clock slew 41.2 ps at TT), with the slice's own BUFx4
+clock driver, but failed on the ECO's routing.
 
 E10: engine built on views of a global-routed slice
 ----------------------------------------------------

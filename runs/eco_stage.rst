@@ -3,8 +3,8 @@ ECO stage on the routed database
 
 The ECO stage (``flow/lib/eco.tcl``, make target ``BLOCK-eco``) takes a
 level's routed database, extracts it, and mends the setup and hold misses
-that remain, before the finish stage writes the GDS. Runs X1 to X3 had
-left it off the path to the GDS (see the closure record). X4 and X5 follow
+that remain, so that the finish stage can write the GDS from its output.
+Runs X1 to X3 had left it off the path to the GDS (see the closure record). X4 and X5 follow
 the sequence of an ECO round: extraction read for each corner,
 ``remove_fillers``, ``global_route -start_incremental``, the repairs,
 ``detailed_placement`` with every unchanged cell locked, the changed nets'
@@ -67,3 +67,51 @@ attempt (6 threads) was stopped by the kernel's out-of-memory killer
 (signal 9) in the router's second iteration, while the engine's router and
 sign-off S12 ran beside it. Its first iteration had ended with 9,053
 violations, as a fresh route of the slice does.
+
+The second attempt ran alone on 8 threads and finished in 58.4 minutes.
+The router's iterations followed those of a fresh route (9,053 violations
+after the first, 1,350 after the second, 55 after the fourth) and ended
+with none. The stage then placed the fill cells, extracted the layout
+again and compared the slack with its own figures before the changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and corner
+     - Before (ps)
+     - After (ps)
+   * - Setup at SS
+     - -9.1 (TNS -41.2)
+     - +16.3
+   * - Hold at SS
+     - +20.8
+     - +25.2
+   * - Setup at FF
+     - +91.9
+     - +86.2
+   * - Hold at FF
+     - +5.7
+     - +6.5
+
+The finish stage then wrote the GDS from the stage's database, and
+sign-off S13 ran on it. Timing and clocks pass there (setup +16.2 ps at SS,
+hold +5.6 ps at FF, port skew 23.1 ps, clock slew 41.2 ps at TT), but the
+layout does not::
+
+    fail rules/Min_Area/M2: 8401 in build/signoff/pqe_slice/routing/violations.txt
+    fail rules/Corner_Spacing/M3: 1624 in build/signoff/pqe_slice/routing/violations.txt
+    fail rule/V1.M2.EN.2: 8437 of 'enclosure of V1 by M2 on one side : 5nm' ... stock blocks have none
+    fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS: on M2 at 128.814 9.063 um, ...
+    fail slew/func/SS: 17 pins over; worst _23361_/A1 0.3324 ns (at most 0.32)
+
+The router reported no violation, and the database it wrote is smaller
+than a fresh route's (its DEF 18 MB against R8's 32 MB for the same number
+of nets), so the minimum-area patches and via end caps that the router adds
+have not reached the stage's output. Why they are lost was not found in
+this pass. S13 also lacked the synthesized netlist in its trial folder, so
+its ``gatesim``, ``size`` and ``equiv`` checks could not run, which counts
+as a failure. Whether the 17 slew pins come from the ECO or from R9b itself
+was not read.
+
+The stage therefore stays off the path to the GDS: ``BLOCK-final`` takes
+the router's own database, and ``BLOCK-eco`` runs the stage on its own.

@@ -432,12 +432,12 @@ parasitics, are in ``runs/signoff.csv``.
      - ECO stage on the routed database
    * - X5
      - ECO on R9b, every signal net routed again from the guides
-     - @X5STAGE@
-     - -9.1 before (extraction)
-     - -41.2 before
-     - +5.7 before
+     - detailed routing, fill and GDS; sign-off S13 fails routing, DRC and LVS
+     - -9.1 before, +16.3 after (extraction)
+     - -41.2 before, 0 after
+     - +5.7 before, +6.5 after
      - 0
-     - @X5DRC@
+     - 0 (router); 8,401 Min_Area on M2 in S13
      - 37 cells added, 52 resized
      - ECO stage on the routed database
 

@@ -26,7 +26,7 @@ E11 from E8's placement (`runs/closure_r8.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | WNS >= 0 | slice +8.8 ps (estimate, SRAM paths near); engine -14.3 ps (query control, 3 endpoints); flat -38.2 ps (row register into slice 7) | S11b, S12, `make flat-timing` |
+| Core clock, setup at SS | WNS >= 0 | slice +8.8 ps (estimate); engine -14.3 ps (query control, 3 endpoints); flat -38.2 ps (row register into slice 7) | S11b, S12, `make flat-timing` |
 | Hold at FF | WNS >= 0 | slice +1.6 ps; engine -9.4 ps (`scan_in[11]` into a crossbar register); flat -40.0 ps (func), -8.1 ps (shift) | S11b, S12, `make flat-timing` |
 | Clock skew at port registers | <= 50 ps | slice 37.4 ps; engine pass | S11b, S12 |
 | Clock slew | <= 60 ps at TT | slice 47.5 ps; engine pass | S11b, S12 |
@@ -70,7 +70,9 @@ run.
   predates it and misses the 350 ps insertion budget at the fetch registers.
 - The engine's Liberty models differ from flat timing by more than 1% at
   its outputs.
-- The ECO stage now routes every net again from the kept guides (run X5).
+- The ECO stage mends timing on a routed database (run X5: setup -9.1 to
+  +16.3 ps), but its output fails sign-off on routing, DRC and LVS, so it
+  stays off the path to the GDS.
 - The mutant runs pass with survivors that no bench test kills yet. At the
   slice (S11b): the clock of one parent SRAM inverted, and the slice
   control's command start condition held at 1. At the engine (S12): one bit
