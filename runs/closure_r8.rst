@@ -163,8 +163,9 @@ setup +5.7 ps at SS and hold +10.0 ps at FF, with 214 slice input pins over
 ended with no violation in 65 minutes.
 
 E11's placement was made with R5's abstract of the slice, which differs
-from R8's only in the obstructions on the Vt implant layers (LVTN, LVTP,
-RVTN, RVTP, SLVTN, SLVTP). Sign-off's ``macros`` check compares the two and
+from R8's in six places: the obstructions on the Vt implant layers LVTN,
+LVTP, RVTN, RVTP and SLVTN, and one more that the check's summary does not
+name. Sign-off's ``macros`` check compares the two and
 fails on that. A ``make signoff`` from a clean checkout builds the engine's
 floorplan from the current views and has no such difference.
 

@@ -62,7 +62,8 @@ run.
 - Engine: setup at the meeting capture in query control (-14.3 ps), hold on
   a scan input into the crossbar (-9.4 ps), two pins over the slew limit,
   and the slice abstract check, which fails because E11 reused a placement
-  made with an older slice abstract that differs on the Vt implant layers.
+  made with an older slice abstract that differs in six places, five of
+  them on the Vt implant layers.
 - Flat timing: setup into slice 7's lookup request register through the
   slice's input hold delay cells, and hold from a scan input at FF.
 - The slice's clock gates are ICGx3 from commit 8f4c467, which brings the
