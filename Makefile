@@ -209,11 +209,13 @@ signoff: signoff-layout
 	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=target signoff-engine $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
+# A full run records its figures in runs/signoff.csv, to be committed with
+# the run's records, since every rebuild moves them a little.
 signoff-slice:
-	$(SIGNOFF) signoff/pqe_slice.toml --out build/signoff/pqe_slice
+	$(SIGNOFF) signoff/pqe_slice.toml --record --out build/signoff/pqe_slice
 
 signoff-engine:
-	$(SIGNOFF) signoff/pqe_engine.toml --out build/signoff/pqe_engine
+	$(SIGNOFF) signoff/pqe_engine.toml --record --out build/signoff/pqe_engine
 
 scan-sim-slice:
 	$(MAKE) scan-sim BLOCK=pqe_slice
