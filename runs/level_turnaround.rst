@@ -4,24 +4,25 @@ Level turnaround
 The plan budgets the level turnaround, from the last neighbor word of a
 level to the first fetch request of the next, at 24 cycles plus the fetch
 latency. The RTL of commit 827288a takes 32, and the throughput model 26.
-The runs below traced the 32 cycles in the engine bench and tried three RTL
-changes on the bench only. None of them is in the RTL, so the layouts and
-sign-off runs are unchanged, and the miss stays in ``signoff/pending``.
+The runs below traced the 32 cycles in the engine bench, tried three RTL
+changes on the bench, and took them through global route at both levels.
+None of them is in the RTL, so the layouts and sign-off runs are unchanged,
+and the miss stays in ``signoff/pending``.
 
 Runs
 ----
 
-- T0 to T3 and T123: engine bench, ``+test=lookup +seed=11``, with a bound
+- LT0 to LT3 and LT123: engine bench, ``+test=lookup +seed=11``, with a bound
   trace module outside the repository, on the RTL of 827288a, on each change
   and on all three together.
-- C1 to C3: ``signoff run --only design,bench,coverage`` at both levels on a
+- LC1 to LC3: ``signoff run --only design,bench,coverage`` at both levels on a
   copy with the change applied, and the slice unit bench for changes 2 and 3.
-- W: engine bench, ``+test=workload``, seeds 1 to 8.
-- M1 to M3: ``signoff run --only mutants`` at the engine for change 1 and
+- LW: engine bench, ``+test=workload``, seeds 1 to 8.
+- LM1 to LM3: ``signoff run --only mutants`` at the engine for change 1 and
   at the slice for changes 2 and 3.
 
-Where the cycles go (T0)
-------------------------
+Where the cycles go (LT0)
+-------------------------
 
 A chain level from slice 0 to slice 1. Slice 0 sends its markers to slices 0
 to 7 in turn, so slice 7 reports last and sets the turnaround.
@@ -83,11 +84,11 @@ Changes tried
 
    * - Change
      - Units
-     - Turnaround (T)
-     - Bench, coverage (C) and mutants (M)
-     - Probe rate, seed 1 and 8-seed mean (W)
+     - Turnaround (LT)
+     - Bench, coverage (LC) and mutants (LM)
+     - Probe rate, seed 1 and 8-seed mean (LW)
      - Whole-search rate
-   * - none (T0)
+   * - none (LT0)
      -
      - 32
      - pass
@@ -114,7 +115,7 @@ Changes tried
      - pass; survivors as listed
      - 5205 and 5265
      - 3192
-   * - 1, 2 and 3 (T123)
+   * - 1, 2 and 3 (LT123)
      -
      - 24
      - lookup and the eight workload seeds pass; the full set, coverage and
@@ -127,17 +128,45 @@ lookup (7 cycles on every slice) and the rule that a slice reports level
 done only with its parent update queues and visited pipeline empty.
 Together they meet the budget.
 
+Slice through global route (LG1)
+--------------------------------
+
+Run LG1 took the slice with all three changes through ``make pqe_slice-grt``
+(3 threads), in a clone of commit 827288a. Its flow summary at global route
+reads setup +14.9 ps at SS and hold +6.6 ps at FF, against +2.4 ps and
++5.0 ps for the unchanged slice at the same stage of the release run. The
+synthesized slice has 21,312 cells against 21,242. The new paths keep
+their room, with global-route parasitics at SS::
+
+    xbar_out_valid$_SDFF_PN0_/D                       343.23 (MET)
+    xbar_out_data[20]$_SDFF_PN0_/D                    161.57 (MET)
+    stat_done$_SDFF_PN0_/D                            213.05 (MET)
+    g_frontier[0].u_frontier.read_pointer[9]$_SDFF_PP0_/D  160.71 (MET)   from ctrl_*_q
+
+The worst endpoints of LG1 are the fetch port paths that bound the slice
+without the changes too.
+
+Run LG2 took the engine with change 1 through ``make pqe_engine-grt`` (3
+threads), on the slice views of the release 1.1 run. Its flow summary at
+global route reads setup +27.8 ps at SS and hold +14.7 ps at FF, against
++27.4 ps and +15.0 ps for the unchanged engine at the same stage of the
+release run, with 23,927 synthesized cells against 24,013. The worst
+endpoints of query control are the row register paths that it had before::
+
+    u_query_control.count_hold[53]$_SDFFE_PP0P_/D      31.71 (MET)
+    u_query_control.done_mask[6]$_SDFF_PN1_/D          32.81 (MET)
+    u_query_control.ctrl_valid[0]$_SDFF_PN0_/D         34.00 (MET)
+
+The one-stage sum and the issue decision are not among its eight worst.
+Neither LG1 nor LG2 was routed or timed by the sign-off command.
+
 Why the RTL was not changed
 ---------------------------
 
-None of the changes has been placed or timed. Each adds logic to a
-full-cycle path that is already among the worst of its level: change 1
-deepens the issue cone of query control, which held the engine's worst
-setup endpoint in S10 and S12; change 2 runs from the fetch response
-registers across the slice to the ``xbar_out`` port registers; change 3
-runs from the ``ctrl`` port registers at the spine edge to the frontier and
-request stage at the fetch edge, and from the probe queue head to
-``stat_done``. The slice closed at +0.3 ps (S14) and the engine at +5.7 ps
-(S18), so taking the changes needs a new layout of both levels and flat
-timing. The sustained rate, which the specification requires, holds at
-5.192 probes a cycle without them.
+The release 1.1 run was already rebuilding both levels from the frozen RTL
+when these runs were made, and a change of RTL needs a new layout of both
+levels, its sign-off and flat timing. At global route the changes cost
+nothing: the new slice paths keep 160 ps or more, and the issue decision of
+query control is not among its worst endpoints. They are the first item of
+the next layout pass. Until then the sustained rate, which the
+specification requires, holds at 5.192 probes a cycle without them.

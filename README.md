@@ -84,9 +84,10 @@ run.
   in the plan. The locked size limit of the top level is met.
 - The RTL turns a level around in 32 cycles plus the fetch latency (bench
   `test=lookup`), and the throughput model in 26, against a budget of 24.
-  Three RTL changes, tried on the bench only, give 28, 30 and 30 cycles,
-  and 24 together (`runs/level_turnaround.rst`). They are not in the RTL,
-  because none has been placed or timed.
+  Three RTL changes give 28, 30 and 30 cycles, and 24 together, pass the
+  bench runs made with them, and cost no slack at global route at either level
+  (`runs/level_turnaround.rst`). They are not in the RTL yet, because they
+  need a new routed layout of both levels and its sign-off.
 
 ## Layout of the repository
 
