@@ -20,6 +20,8 @@ Runs
 - LW: engine bench, ``+test=workload``, seeds 1 to 8.
 - LM1 to LM3: ``signoff run --only mutants`` at the engine for change 1 and
   at the slice for changes 2 and 3.
+- LC123 and LM123: ``signoff run --only design,bench,coverage`` and
+  ``--only mutants`` at both levels with all three changes.
 
 Where the cycles go (LT0)
 -------------------------
@@ -118,15 +120,22 @@ Changes tried
    * - 1, 2 and 3 (LT123)
      -
      - 24
-     - lookup and the eight workload seeds pass; the full set, coverage and
-       mutants were not run
+     - pass at both levels (LC123); mutants pass with a new survivor at
+       the engine (LM123, below)
      - 5178 and 5263
-     - not run
+     - 3324
 
 Each change keeps the slice port registers, the row registers, the parent
 lookup (7 cycles on every slice) and the rule that a slice reports level
 done only with its parent update queues and visited pipeline empty.
-Together they meet the budget.
+Together they meet the budget, and the bench's workload takes 22,960
+cycles against 23,555.
+
+With all three changes, the engine's mutant run (LM123) has a survivor
+beside the three that the README lists: survivor 111, the ``finished``
+signal of slice 1's fetch control inverted in the patched code. The bench
+does not catch it, so the changes need a test for it before they are
+taken.
 
 Slice through global route (LG1)
 --------------------------------

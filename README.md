@@ -85,9 +85,11 @@ run.
 - The RTL turns a level around in 32 cycles plus the fetch latency (bench
   `test=lookup`), and the throughput model in 26, against a budget of 24.
   Three RTL changes give 28, 30 and 30 cycles, and 24 together, pass the
-  bench runs made with them, and cost no slack at global route at either level
-  (`runs/level_turnaround.rst`). They are not in the RTL yet, because they
-  need a new routed layout of both levels and its sign-off.
+  bench runs made with them, and cost no slack at global route at either
+  level (`runs/level_turnaround.rst`). Together they leave one new mutant
+  survivor in fetch control. They are not in the RTL yet, because they need
+  a test for that survivor, a new routed layout of both levels and its
+  sign-off.
 
 ## Layout of the repository
 
