@@ -520,6 +520,47 @@ parasitics, are in ``runs/signoff.csv``.
      - 0 (no new route)
      - 11 cells swapped
      - ECO stage: the database written before the second extraction
+   * - R11
+     - ``pqe_slice``, release 1.1
+     - detailed routing, ECO X8, fill and GDS; SIGNOFF PASS in S19
+     - -5.3 after routing, +16.9 after X8 (sign-off S19)
+     - -5.3 after routing, 0 after X8
+     - +5.6 (sign-off S19)
+     - 0
+     - 0 (sign-off S19)
+     - 24,713
+     - Release 1.1
+   * - X8
+     - ECO on R11, SLVT swaps alone
+     - no new route; fill and GDS
+     - -5.3 before, +16.9 after
+     - -5.3 before, 0 after
+     - +6.4 before and after
+     - 0
+     - 0 (no new route)
+     - 13 cells swapped
+     - Release 1.1
+   * - E14
+     - ``pqe_engine``, release 1.1, from R11's views
+     - detailed routing, ECO X9, fill and GDS; SIGNOFF FAIL in S20 (clock
+       slew at 2 pins)
+     - +11.5 after routing, +8.3 after X9 (sign-off S20)
+     - 0
+     - +3.2 after routing, +12.3 after X9 (sign-off S20)
+     - 0
+     - 0 (sign-off S20)
+     - 27,704
+     - Release 1.1
+   * - X9
+     - ECO on E14, hold and slew repair
+     - every signal net routed again with its guides; fill and GDS
+     - +11.5 before, +8.3 after
+     - 0
+     - +3.2 before, +12.3 after
+     - 0
+     - 0
+     - 168 delay cells, 172 cells added, 1 resized
+     - Release 1.1
 
 The bench figures come from ``signoff run signoff/pqe_engine.toml --only
 bench`` at a probe queue depth of 64 (run B2): 5,192 probes per thousand

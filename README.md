@@ -9,70 +9,74 @@ seven SRAM macros.
 
 ![routed engine](runs/pqe_engine_route.png)
 
-Both levels are signed off: sign-off S14 on slice layout R10 and sign-off
-S18 on engine layout E13b give SIGNOFF PASS. Flat timing across both levels
-passes in both modes at both corners, and so do the project's own checks.
-Both levels are routed to GDS at full size at 1.0 GHz, with scan chains at
-both levels. The RTL is frozen, and the engine die is 347.76 x 602.64 um
-(0.2096 mm2), derived in the specification. The layouts were built stage by
-stage, and one `make signoff` from a clean checkout has not yet rebuilt
-them. The runs are in `runs/runs.rst`, the latest in
-`runs/closure_r10.rst`, and the one open miss in `signoff/pending`.
+The release 1.1 run of `make signoff` from a clean checkout (commit 8039ebd)
+gives SIGNOFF PASS at `pqe_slice` (sign-off S19 on layout R11) and SIGNOFF
+FAIL at `pqe_engine` (sign-off S20 on layout E14), where two clock pins
+exceed the clock slew limit at TT. Every other check of the engine passes,
+flat timing across both levels passes in both modes at both corners, and so
+do the project's own checks. The engine is therefore not signed off. Both
+levels are routed to GDS at full size at 1.0 GHz, with scan chains at both
+levels, and the engine die is 347.76 x 602.64 um (0.2096 mm2), derived in
+the specification. The runs are in `runs/runs.rst`, the release in
+`runs/release_1.1.rst`, and the open misses in `signoff/pending`.
 
 ## Targets and results
 
-The figures come from slice layout R10 and its sign-off S14, engine layout
-E13b after its ECO stage (run X7) and its sign-off S18, and flat timing and
-the project's own checks on the same two layouts. R10 was built with the
-slice flow of commit db69eec from R8's placement, and E13b with the engine
-flow of commit 581f69d and the ECO stage of commit 5969f16
-(`runs/closure_r10.rst`).
+The figures come from the release 1.1 run at commit 8039ebd: slice layout
+R11 and its sign-off S19, engine layout E14 and its sign-off S20, and flat
+timing and the project's own checks in the same run
+(`runs/release_1.1.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | WNS >= 0 | slice +0.3 ps (estimate); engine +5.7 ps; flat +0.3 ps | S14, S18, `make flat-timing` |
-| Hold at FF | WNS >= 0 | slice +5.1 ps; engine +4.4 ps; flat +4.4 ps (func and shift) | S14, S18, `make flat-timing` |
-| Clock skew at port registers | <= 50 ps | slice 26.0 ps; engine pass | S14, S18 |
-| Clock slew | <= 60 ps at TT | slice 45.9 ps; engine 48.2 ps | S14, S18 |
-| Pin slew | <= 320 ps at SS | slice 284.2 ps at most; engine 316.4 ps at most | S14, S18 |
-| Sustained probe rate | >= 4 probes a cycle | 5.192 (whole search 3.149) | bench `test=workload` in S14 and S18 |
-| Parent lookup | <= 8 cycles, same for every slice | 7 in every slice, on RTL and netlist | S14, S18 |
-| SLVT share | <= 35% of cells | slice 8.9%, engine 8.9% | `make vt-share` |
-| Slice utilization | 54% at RTL freeze | 53.2% placed | `make check-floorplan` on R10's placement |
+| Core clock, setup at SS | WNS >= 0 | slice +16.9 ps; engine +8.3 ps; flat +8.3 ps | S19, S20, `make flat-timing` |
+| Hold at FF | WNS >= 0 | slice +5.6 ps; engine +12.3 ps; flat +6.4 ps (func and shift) | S19, S20, `make flat-timing` |
+| Clock skew at port registers | <= 50 ps | slice 25.1 ps; engine pass | S19, S20 |
+| Clock slew | <= 60 ps at TT | slice 42.7 ps; engine 90.5 ps at 2 of 5,636 pins (fail) | S19, S20 |
+| Pin slew | <= 320 ps at SS | slice 310.6 ps at most; engine 295.0 ps at most | S19, S20 |
+| Sustained probe rate | >= 4 probes a cycle | 5.192 (whole search 3.149) | bench `test=workload` in S19 and S20 |
+| Parent lookup | <= 8 cycles, same for every slice | 7 in every slice, on RTL and netlist | S19, S20 |
+| SLVT share | <= 35% of cells | slice 8.8%, engine 8.5% | `make vt-share` |
+| Slice utilization | 54% at RTL freeze | 53.2% placed | `make check-floorplan` |
 | Channels between slice rows | <= 12 um | 4.32 um | engine floorplan |
-| Slice fetch insertion | <= 350 ps at SS | 318.2 to 321.7 ps | `make flat-timing` |
-| Coverage | >= 90% lines and branches | pass at both levels | S14, S18 |
+| Slice fetch insertion | <= 350 ps at SS | 344.8 ps at most | `make flat-timing` |
+| Coverage | >= 90% lines and branches | pass at both levels | S19, S20 |
 | Four-state reset check | no control output unknown | pass | `make fourstate` |
 | Scan shift simulation | every chain flushes | slice 2 chains of 2,031; engine 16 chains, two lockup latches | `make scan-sim-slice`, `make scan-sim-engine` |
-| Idle power | <= 15% of full load | 8.6%, 3.475 of 40.577 mW (estimate, SRAM power left out) | `make idle-power` |
-| Static IR drop | 1% slice, 2% engine | slice 0.43% (VDD) and 0.36% (VSS); engine 1.07% (VDD) and 1.22% (VSS) | S14, S18 |
-| Routing, DRC, LVS | pass | pass at both levels | S14, S18 |
-| Die area | <= 209,575 um2 | 209,574 um2 | S18 |
-| Hand-off views | abstract and Liberty agree with the layout and flat timing within 1% | pass, worst 1.0 ps (0.79%) on `reg_rdata[8]` at FF | `make handoff-check` |
+| Idle power | <= 15% of full load | 8.5%, 3.485 of 40.769 mW (estimate, SRAM power left out) | `make idle-power` |
+| Static IR drop | 1% slice, 2% engine | slice 0.44% (VDD) and 0.36% (VSS); engine 1.27% (VDD) and 1.26% (VSS) | S19, S20 |
+| Routing, DRC, LVS | pass | pass at both levels | S19, S20 |
+| Die area | <= 209,575 um2 | 209,574 um2 | S20 |
+| Hand-off views | abstract and Liberty agree with the layout and flat timing within 1% | pass, worst 1.1 ps (0.77% on `reg_rdata[21]` at FF) | `make handoff-check` |
 
 Figures that rest on the SRAM macros' timing or power are estimates, because
 the kit gives those macros a typical view only.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 4720ef8, built by `make signoff` in a clean clone on 8
-cores (`runs/release_1.0.rst`). It is not signed off: both levels end with
-SIGNOFF FAIL, flat timing fails, and the other own checks pass. The layouts
-R10 and E13b above were built after it and have not been through a release
-run.
+| Release | Commit | Slice | Engine | Flat timing | Record |
+|---|---|---|---|---|---|
+| 1.0 | 4720ef8 | SIGNOFF FAIL (S9) | SIGNOFF FAIL (S10) | fail | `runs/release_1.0.rst` |
+| 1.1 | 8039ebd | SIGNOFF PASS (S19) | SIGNOFF FAIL (S20), clock slew at 2 pins | pass | `runs/release_1.1.rst` |
+
+Between the two releases, slice layout R10 and engine layout E13b were
+built stage by stage with the flow of release 1.1, and gave SIGNOFF PASS at
+both levels (S14 and S18, `runs/closure_r10.rst`).
 
 ## Open items
 
-- One `make signoff` from a clean checkout has not rebuilt the signed-off
-  layouts. R10 was built from R8's placement with the current slice flow,
-  and E13b with the current engine flow and then its ECO stage.
-- The slice's setup slack at SS is +0.3 ps, an estimate that rests on the
-  SRAMs' typical-only timing, and its hold at FF (+5.1 ps) leaves little of
-  the 4 to 6 ps that flat timing takes from hold inside a block; flat
-  timing passes at +0.3 ps and +4.4 ps.
-- The engine's last endpoints were mended by the ECO stage's SLVT swaps
-  (11 cells, run X7), so a layout built by `make pqe_engine-final` takes its
-  GDS from that stage.
+- The engine's clock slew at TT is 90.5 ps against 60 at two pins in S20,
+  each an outlier of its clock net (`runs/release_1.1.rst`).
+- The slice's hold at FF (+5.6 ps in S19) leaves little of the 4 to 6 ps
+  that flat timing takes from hold inside a block. Flat timing passes at
+  +6.4 ps.
+- Both levels' last endpoints were mended by their ECO stages in release
+  1.1: 13 SLVT swaps at the slice (X8), and 168 delay cells with every
+  signal net routed again at the engine (X9).
+- The slice's detailed route differs with the thread count. At 12 threads
+  the wire from the clock pin to the root buffer came out longer than at 6,
+  and the slice's insertion at SS rose by about 18 ps (287.9 against
+  270.5 ps in its view).
 - The mutant runs pass with three survivors that change nothing at the
   engine's ports, so no bench test can catch them: the slice control's
   command register loading on every cycle (slice), one address bit of the
