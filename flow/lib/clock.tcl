@@ -249,7 +249,59 @@ namespace eval ::clock_tree {
       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]]
   }
 
-  proc split_clock_nets { limit { wide_loads 0 } { wide_span 0.0 } } {
+  # The tree builder and the k-means groups both keep an outlier with its
+  # nearest cluster. At the engine, a crossbar register 60 um from the four
+  # row registers of its group, and a row register 44 um from the nearest
+  # load of its leaf, reached 90 and 64 ps of clock slew at TT once routed,
+  # against 60. So a load other than a clock buffer whose nearest fellow
+  # load lies farther than radius (um) gets a buffer of its own.
+  proc outliers { loads radius } {
+    set points [lmap iterm $loads { centre $iterm }]
+    set far {}
+    for { set i 0 } { $i < [llength $loads] } { incr i } {
+      set iterm [lindex $loads $i]
+      if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        continue
+      }
+      lassign [lindex $points $i] x y
+      set nearest -1
+      for { set j 0 } { $j < [llength $loads] } { incr j } {
+        if { $j == $i } {
+          continue
+        }
+        lassign [lindex $points $j] other_x other_y
+        set distance [expr { abs($x - $other_x) + abs($y - $other_y) }]
+        if { $nearest < 0 || $distance < $nearest } {
+          set nearest $distance
+        }
+      }
+      if { $nearest >= 0 && [ord::dbu_to_microns $nearest] > $radius } {
+        lappend far $iterm
+      }
+    }
+    return $far
+  }
+
+  proc detach_outliers { groups radius } {
+    set result {}
+    foreach group $groups {
+      set far [outliers $group $radius]
+      set near {}
+      foreach iterm $group {
+        if { [lsearch -exact $far $iterm] < 0 } {
+          lappend near $iterm
+        } else {
+          lappend result [list $iterm]
+        }
+      }
+      if { [llength $near] > 0 } {
+        lappend result $near
+      }
+    }
+    return $result
+  }
+
+  proc split_clock_nets { limit { wide_loads 0 } { wide_span 0.0 } { radius 0.0 } } {
     variable split_count
     set block [ord::get_db_block]
     set count 0
@@ -281,11 +333,28 @@ namespace eval ::clock_tree {
       if { [llength $loads] < 2 } {
         continue
       }
-      if { $worst <= $limit && !($wide_loads > 0 && [llength $loads] >= $wide_loads && [span $loads] > $wide_span) } {
+      set whole [expr { $worst > $limit || ($wide_loads > 0 && [llength $loads] >= $wide_loads && [span $loads] > $wide_span) }]
+      if { $whole } {
+        set groups [expr { min([llength $loads], max(2, ([llength $loads] + 3) / 4)) }]
+        set placed_groups [location_groups $loads $groups]
+        if { $radius > 0.0 } {
+          set placed_groups [detach_outliers $placed_groups $radius]
+          set groups [llength $placed_groups]
+        }
+      } elseif { $radius > 0.0 } {
+        # only the outliers move, and the other loads stay on the net
+        set far [outliers $loads $radius]
+        if { [llength $far] == 0 || [llength $far] == [llength $loads] } {
+          continue
+        }
+        set placed_groups [lmap iterm $far { list $iterm }]
+        set groups [llength $placed_groups]
+        utl::info FLW 948 [format "%s: %d of %d loads farther than %.0f um from any other" \
+          [$net getName] [llength $far] [llength $loads] $radius]
+      } else {
         continue
       }
-      set groups [expr { min([llength $loads], max(2, ([llength $loads] + 3) / 4)) }]
-      foreach group [location_groups $loads $groups] {
+      foreach group $placed_groups {
         set x 0
         set y 0
         foreach iterm $group {
@@ -321,8 +390,10 @@ namespace eval ::clock_tree {
           }
         }
       }
-      utl::info FLW 947 [format "%s: %.0f ps at its loads, %d loads split into %d groups" \
-        [$net getName] $worst [llength $loads] $groups]
+      if { $whole } {
+        utl::info FLW 947 [format "%s: %.0f ps at its loads, %d loads split into %d groups" \
+          [$net getName] $worst [llength $loads] $groups]
+      }
     }
     estimate_parasitics -placement
     return $count

@@ -15,7 +15,8 @@ estimate_parasitics -placement
 # The SRAM clocks join the tree after the split, so that they hang beside
 # their nearest leaf rather than widen a split group.
 if { [env_var_exists_and_non_empty CLOCK_SPLIT_SLEW] } {
-  ::clock_tree::split_clock_nets $::env(CLOCK_SPLIT_SLEW)
+  set split_radius [expr { [env_var_exists_and_non_empty CLOCK_SPLIT_RADIUS] ? $::env(CLOCK_SPLIT_RADIUS) : 0.0 }]
+  ::clock_tree::split_clock_nets $::env(CLOCK_SPLIT_SLEW) 0 0.0 $split_radius
 }
 if { [env_var_exists_and_non_empty MACRO_CLOCK_OFFSET] } {
   ::clock_tree::attach_macro_clocks $::env(MACRO_CLOCK_OFFSET)

@@ -25,6 +25,7 @@ export SETUP_SLACK_MARGIN = 25
 # against 60, and routed slews ran up to 1.7 times the placement estimate.
 # Clock nets whose estimate exceeds 50 ps at SS are split.
 export CLOCK_SPLIT_SLEW = 50
+export CLOCK_SPLIT_RADIUS = 25
 
 # Clock nets are routed on M4-M7, the layers that the tree was built for.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/route.tcl
