@@ -23,7 +23,9 @@ export SETUP_SLACK_MARGIN = 25
 
 # Even so, 110 crossbar registers saw 126 ps of clock slew at TT once routed,
 # against 60, and routed slews ran up to 1.7 times the placement estimate.
-# Clock nets whose estimate exceeds 50 ps at SS are split.
+# Clock nets whose estimate exceeds 50 ps at SS are split. A load more than
+# 25 um from every other load of its net gets a buffer of its own, since
+# such outliers read under 60 ps at global route and 64 to 90 ps routed.
 export CLOCK_SPLIT_SLEW = 50
 export CLOCK_SPLIT_RADIUS = 25
 
