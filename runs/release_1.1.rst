@@ -142,6 +142,47 @@ a leaf that the split step left whole because its estimated slew was under
 50 ps. The tree builder placed both the same way in E14's clock tree stage,
 and the estimate at global route read only 59.4 ps on the first pin.
 
+Outlier buffers (CK1)
+---------------------
+
+The engine's clock tree step now gives its own buffer to a load whose
+nearest fellow load on its clock net lies more than 25 um away
+(``CLOCK_SPLIT_RADIUS``, commit 7e45120). Run CK1 took E14's placement
+through the clock tree, global route, detailed route and the ECO stage
+with that change, in a scratch folder on 12 threads, with R11's views.
+
+The step added 13 clock buffers to E14's 92 split buffers: one for an
+outlier on each of nine nets left whole, and four for outliers taken out of
+split groups, among them both pins of S20. In CK1's clock tree ``u_crossbar.entry_data[238]`` hangs on
+``split_54_clknet_leaf_30_crossbar_clock_regs`` and ``spine_stat_count[1]``
+on ``split_96_clknet_leaf_1_crossbar_clock_regs``, each placed halfway
+between its leaf driver and the register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - E14
+     - CK1
+   * - clock tree: setup at SS, hold at FF
+     - +25.9 ps, +14.5 ps
+     - +26.0 ps, +14.5 ps
+   * - global route: setup at SS, hold at FF
+     - +27.4 ps, +15.0 ps
+     - +25.5 ps, +15.0 ps
+   * - detailed route: setup at SS, hold at FF
+     - +11.5 ps, +3.2 ps
+     - -5.9 ps, -2.1 ps
+   * - clock slew at TT, worst register pin, routed
+     - 90.5 ps, 2 pins over 60
+     - 53.6 ps, none over 60
+
+The routed clock slews of CK1 come from a timing session at TT on the
+router's database, extracted with the kit's rules; the same session on
+E14's final database and SPEF reads 90.5 ps, as S20 does. CK1's detailed
+route left setup and hold short at its own report, which its ECO stage
+repairs.
+
 Own checks
 ----------
 
