@@ -148,8 +148,9 @@ Outlier buffers (CK1)
 The engine's clock tree step now gives its own buffer to a load whose
 nearest fellow load on its clock net lies more than 25 um away
 (``CLOCK_SPLIT_RADIUS``, commit 7e45120). Run CK1 took E14's placement
-through the clock tree, global route, detailed route and the ECO stage
-with that change, in a scratch folder on 12 threads, with R11's views.
+through the clock tree, global route, detailed route, the ECO stage and
+the finish stage with that change, in a scratch folder on 12 threads, with
+R11's views.
 
 The step added 13 clock buffers to E14's 92 split buffers: one for an
 outlier on each of nine nets left whole, and four for outliers taken out of
@@ -173,15 +174,24 @@ between its leaf driver and the register.
    * - detailed route: setup at SS, hold at FF
      - +11.5 ps, +3.2 ps
      - -5.9 ps, -2.1 ps
-   * - clock slew at TT, worst register pin, routed
+   * - ECO stage: setup at SS, hold at FF
+     - +8.3 ps, +12.3 ps (X9)
+     - +28.5 ps, +11.2 ps (7 SLVT swaps, 172 delay cells, 28,272 nets
+       routed again, 0 violations, 35.9 min)
+   * - clock slew at TT, routed, ahead of the ECO stage
      - 90.5 ps, 2 pins over 60
      - 53.6 ps, none over 60
+   * - sign-off, final database
+     - S20: clocks fail (90.5 ps)
+     - S21: slack, electrical and clocks pass; clock slew 54.3 ps at TT,
+       0 of 5,636 pins over; setup +28.5 ps, hold +11.2 ps
 
-The routed clock slews of CK1 come from a timing session at TT on the
-router's database, extracted with the kit's rules; the same session on
-E14's final database and SPEF reads 90.5 ps, as S20 does. CK1's detailed
-route left setup and hold short at its own report, which its ECO stage
-repairs.
+The clock slews ahead of the ECO stage come from a timing session at TT on
+the router's database, extracted with the kit's rules; the same session on
+E14's final database and SPEF reads 90.5 ps, as S20 does. S21 is
+``signoff run --only slack,electrical,clocks`` on CK1's final database.
+The other checks of the sign-off command, DRC, LVS and the IR drop among
+them, were not run on CK1, so CK1 is not signed off.
 
 Own checks
 ----------

@@ -561,6 +561,17 @@ parasitics, are in ``runs/signoff.csv``.
      - 0
      - 168 delay cells, 172 cells added, 1 resized
      - Release 1.1
+   * - CK1
+     - ``pqe_engine``, E14's placement, outlier clock buffers
+     - detailed routing, ECO stage, fill and GDS; slack, electrical and
+       clocks pass in S21 (partial)
+     - -5.9 after routing, +28.5 after its ECO stage (sign-off S21)
+     - -5.9 after routing, 0 after
+     - -2.1 after routing, +11.2 after (sign-off S21)
+     - 0
+     - 0 after its ECO stage (router's count)
+     - 172 delay cells added by its ECO stage
+     - Release 1.1
 
 The bench figures come from ``signoff run signoff/pqe_engine.toml --only
 bench`` at a probe queue depth of 64 (run B2): 5,192 probes per thousand

@@ -68,7 +68,8 @@ both levels (S14 and S18, `runs/closure_r10.rst`).
 - The engine's clock slew at TT is 90.5 ps against 60 at two pins in S20,
   each an outlier of its clock net (`runs/release_1.1.rst`). The clock tree
   step now gives such outliers a buffer of their own. On E14's placement
-  (run CK1) the routed clock slew is then 53.6 ps at most, but no release
+  (run CK1) the clock slew is then 54.3 ps at most, and the sign-off
+  command's slack, electrical and clocks checks pass (S21), but no release
   run has confirmed it yet.
 - The slice's hold at FF (+5.6 ps in S19) leaves little of the 4 to 6 ps
   that flat timing takes from hold inside a block. Flat timing passes at
