@@ -69,6 +69,13 @@ module pqe_fetch_control
   logic [2:0] buffer_count_next;
 
   logic [CREDIT_BITS-1:0] credits;
+  logic buffered;
+  logic probe_bypass;
+  logic buffer_push;
+  logic buffer_send;
+  logic [11:0] probe_parent;
+  logic [14:0] probe_neighbor;
+  logic marker_start;
 
   logic stop_level;
   logic request_sent;
@@ -82,14 +89,18 @@ module pqe_fetch_control
   logic send_marker;
   logic drained;
   logic [11:0] tag_head;
+  logic level_side;
 
   assign stop_level = stop & active;
 
   // frontier pops into a two-entry request stage
+  // The first pop of a level comes with the expand command. Its side is not
+  // yet registered, and a valid head stands for a level that is not empty.
+  assign level_side = expand_start ? expand_side : side;
   assign outstanding = 5'(tag_count) + 5'(request_sent) + 5'(request_port_valid) + 5'(stage_count);
-  assign pop = active && !stopped && !stop && remaining != '0 && frontier_valid[side]
+  assign pop = ((active && !stopped && !stop && remaining != '0) || expand_start) && frontier_valid[level_side]
                && stage_count != 2'd2 && outstanding < 5'(FETCH_OUTSTANDING);
-  assign frontier_pop = {pop & side, pop & ~side};
+  assign frontier_pop = {pop & level_side, pop & ~level_side};
 
   assign request_valid = stage_count != 2'd0 && !stopped && !stop;
   assign request_vertex = {side, stage_entry[stage_read], own_index};
@@ -97,7 +108,7 @@ module pqe_fetch_control
 
   always_ff @(posedge clock) begin
     if (pop) begin
-      stage_entry[stage_write] <= frontier_index[side];
+      stage_entry[stage_write] <= frontier_index[level_side];
     end
   end
 
@@ -165,14 +176,21 @@ module pqe_fetch_control
   end
 
   // neighbor buffer
+  // A word that finds the buffer empty and a credit free goes straight to
+  // the crossbar and is not stored.
+  assign buffered = buffer_count != 3'd0;
+  assign probe_bypass = send_probe & ~buffered;
+  assign buffer_push = probe_make & ~probe_bypass;
+  assign buffer_send = send_probe & buffered;
+
   always_ff @(posedge clock) begin
-    if (probe_make) begin
+    if (buffer_push) begin
       buffer_parent[buffer_write] <= tag_head;
       buffer_neighbor[buffer_write] <= response_port_neighbor;
     end
   end
 
-  assign buffer_count_next = stop_level ? 3'd0 : buffer_count + 3'(probe_make) - 3'(send_probe);
+  assign buffer_count_next = stop_level ? 3'd0 : buffer_count + 3'(buffer_push) - 3'(buffer_send);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -186,8 +204,8 @@ module pqe_fetch_control
       buffer_count <= '0;
     end
     else begin
-      buffer_write <= buffer_write + 2'(probe_make);
-      buffer_read <= buffer_read + 2'(send_probe);
+      buffer_write <= buffer_write + 2'(buffer_push);
+      buffer_read <= buffer_read + 2'(buffer_send);
       buffer_count <= buffer_count_next;
     end
   end
@@ -199,13 +217,15 @@ module pqe_fetch_control
                               || 4'(buffer_count_next) + 4'(response_port_ready) < 4'(BUFFER_DEPTH));
 
   // probes and markers to the crossbar
-  assign send_probe = credits != '0 && buffer_count != '0 && !stop_level;
-  assign send_marker = credits != '0 && marking && !send_probe;
+  assign send_probe = credits != '0 && (buffered || probe_make) && !stop_level;
+  assign send_marker = credits != '0 && (marking || marker_start) && !send_probe;
   assign xbar_valid = send_probe | send_marker;
+  assign probe_parent = buffered ? buffer_parent[buffer_read] : tag_head;
+  assign probe_neighbor = buffered ? buffer_neighbor[buffer_read] : response_port_neighbor;
 
   always_comb begin
     if (send_probe) begin
-      xbar_data = {1'b0, side, buffer_parent[buffer_read], own_index, buffer_neighbor[buffer_read]};
+      xbar_data = {1'b0, side, probe_parent, own_index, probe_neighbor};
     end
     else begin
       xbar_data = {1'b1, 1'b0, 12'd0, own_index, 12'd0, marker_destination};
@@ -223,9 +243,11 @@ module pqe_fetch_control
 
   // level
   // Markers go out once every list of the level has closed and its probes
-  // have left, starting with the own index.
+  // have left, starting with the own index. The first one goes in the cycle
+  // that finds the level drained.
   assign drained = (stopped || remaining == '0) && stage_count == 2'd0 && !request_port_valid
                    && !request_sent && tag_count == '0 && !response_take && buffer_count == 3'd0;
+  assign marker_start = active && !marking && drained;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -244,7 +266,7 @@ module pqe_fetch_control
       if (stop_level) begin
         stopped <= 1'b1;
       end
-      if (active && !marking && drained) begin
+      if (marker_start) begin
         marking <= 1'b1;
       end
       if (send_marker && marker_destination == own_index - 3'd1) begin
@@ -263,7 +285,7 @@ module pqe_fetch_control
     end
     else if (expand_start) begin
       side <= expand_side;
-      remaining <= frontier_occupancy[expand_side];
+      remaining <= frontier_occupancy[expand_side] - COUNT_BITS'(pop);
       marker_destination <= own_index;
     end
     else begin

@@ -8,7 +8,8 @@ module pqe_probe_queue
   output logic        head_valid,
   output logic [31:0] head_data,
   input  logic        pop,
-  output logic        empty
+  output logic        empty,
+  output logic        single
 );
 
   localparam int POINTER_BITS = $clog2(PROBE_QUEUE_DEPTH);
@@ -57,6 +58,7 @@ module pqe_probe_queue
   assign head_valid = count != '0;
   assign head_data = entries[read_pointer];
   assign empty = count == '0;
+  assign single = count == (POINTER_BITS + 1)'(1);
 
 `ifndef SYNTHESIS
   // state is arbitrary until the first reset, so the checks wait for it

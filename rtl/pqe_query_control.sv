@@ -49,7 +49,7 @@ module pqe_query_control
   localparam int LEVEL_BITS = 7;
   localparam int FRONTIER_BITS = COUNT_BITS + 3;
   localparam int WAKE_CYCLES = 16;
-  localparam int SUM_CYCLES = 3;
+  localparam int SUM_CYCLES = 1;
   localparam int SETTLE_CYCLES = 4;
   localparam int SUSTAINED_LEVEL_PROBES = 1024;
 
@@ -66,8 +66,6 @@ module pqe_query_control
     STATE_SEED,
     STATE_EXPAND,
     STATE_SUM,
-    STATE_LEVEL_END,
-    STATE_LEVEL_CHECK,
     STATE_WALK,
     STATE_SETTLE
   } state_t;
@@ -120,12 +118,21 @@ module pqe_query_control
   logic [2:0] settle_wait;
 
   logic command_complete;
+  logic command_side_done;
+  logic [FRONTIER_BITS-1:0] total_sum;
+  logic [FRONTIER_BITS-1:0] next_forward;
+  logic [FRONTIER_BITS-1:0] next_reverse;
   logic chosen_side;
-  logic [FRONTIER_BITS-1:0] chosen_frontier;
+  logic frontier_empty;
 
   assign command_complete = &(done_mask | stat_done);
-  assign chosen_side = (frontier_reverse < frontier_forward);
-  assign chosen_frontier = chosen_side ? frontier_reverse : frontier_forward;
+  assign command_side_done = expanding ? expand_side : seed_side;
+
+  // the side choice reads the new total before it is stored
+  assign next_forward = command_side_done ? frontier_forward : total_sum;
+  assign next_reverse = command_side_done ? total_sum : frontier_reverse;
+  assign chosen_side = (next_reverse < next_forward);
+  assign frontier_empty = (next_forward == '0) || (next_reverse == '0);
 
   // sequencing
   logic accept;
@@ -196,13 +203,9 @@ module pqe_query_control
       end
 
       STATE_SUM: begin
-        if (sum_wait == '0) begin
-          state_next = STATE_LEVEL_END;
-        end
-      end
-
-      STATE_LEVEL_END: begin
-        if (abort_pending) begin
+        if (sum_wait != '0) begin
+          state_next = STATE_SUM;
+        end else if (abort_pending) begin
           finish = 1'b1;
         end else if (meet_found) begin
           launch_walk = 1'b1;
@@ -217,15 +220,7 @@ module pqe_query_control
           issue_side = 1'b1;
           issue_vertex = query_target;
           state_next = STATE_SEED;
-        end else begin
-          state_next = STATE_LEVEL_CHECK;
-        end
-      end
-
-      STATE_LEVEL_CHECK: begin
-        if (abort_pending) begin
-          finish = 1'b1;
-        end else if (chosen_frontier == '0) begin
+        end else if (frontier_empty) begin
           finish = 1'b1;
           finish_result = RESULT_NO_PATH;
         end else if (level_total == LEVEL_BITS'(MAX_HOPS)) begin
@@ -379,17 +374,23 @@ module pqe_query_control
     end
   end
 
-  // frontier totals, summed over three register stages
+  // frontier totals, held counts summed in one register stage
   logic [SLICES-1:0][COUNT_BITS-1:0] count_hold;
   logic [3:0][COUNT_BITS:0] pair_sum;
   logic [1:0][COUNT_BITS+1:0] quad_sum;
-  logic [FRONTIER_BITS-1:0] total_sum;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pair_sum[p] = {1'b0, count_hold[2*p]} + {1'b0, count_hold[2*p+1]};
+    end
+    for (int q = 0; q < 2; q++) begin
+      quad_sum[q] = {1'b0, pair_sum[2*q]} + {1'b0, pair_sum[2*q+1]};
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       count_hold <= '0;
-      pair_sum <= '0;
-      quad_sum <= '0;
       total_sum <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
@@ -399,21 +400,13 @@ module pqe_query_control
           count_hold[s] <= stat_count[s];
         end
       end
-      for (int p = 0; p < 4; p++) begin
-        pair_sum[p] <= {1'b0, count_hold[2*p]} + {1'b0, count_hold[2*p+1]};
-      end
-      for (int q = 0; q < 2; q++) begin
-        quad_sum[q] <= {1'b0, pair_sum[2*q]} + {1'b0, pair_sum[2*q+1]};
-      end
       total_sum <= {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]};
     end
   end
 
   // levels and frontiers
-  logic command_side_done;
-
-  assign command_side_done = expanding ? expand_side : seed_side;
-
+  // The level counts step when the level completes, so that they are current
+  // in the cycle that decides on the total.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       sum_wait <= '0;
@@ -442,19 +435,18 @@ module pqe_query_control
         level_total <= '0;
         frontier_forward <= '0;
         frontier_reverse <= '0;
-      end else if (state == STATE_SUM && sum_wait == '0) begin
-        if (command_side_done) begin
-          frontier_reverse <= total_sum;
-        end else begin
-          frontier_forward <= total_sum;
-        end
-        if (expanding) begin
+      end else begin
+        if (state == STATE_EXPAND && command_complete) begin
           level_total <= level_total + 1'b1;
           if (expand_side) begin
             level_reverse <= level_reverse + 1'b1;
           end else begin
             level_forward <= level_forward + 1'b1;
           end
+        end
+        if (state == STATE_SUM && sum_wait == '0) begin
+          frontier_forward <= next_forward;
+          frontier_reverse <= next_reverse;
         end
       end
     end

@@ -83,6 +83,7 @@ module pqe_slice
   logic [31:0] queue_data;
   logic queue_pop;
   logic queue_empty;
+  logic queue_single;
   logic marker;
 
   logic pipeline_busy;
@@ -264,6 +265,7 @@ module pqe_slice
     .fetch_finished(fetch_finished),
     .fetch_idle(fetch_idle),
     .queue_empty(queue_empty),
+    .queue_single(queue_single),
     .pipeline_busy(pipeline_busy),
     .clear_done(clear_done),
     .update_empty(update_empty),
@@ -313,7 +315,8 @@ module pqe_slice
     .head_valid(queue_valid),
     .head_data(queue_data),
     .pop(queue_pop),
-    .empty(queue_empty)
+    .empty(queue_empty),
+    .single(queue_single)
   );
 
   pqe_visited_pipeline #(

@@ -20,6 +20,7 @@ module pqe_slice_control
   input  logic        fetch_finished,
   input  logic        fetch_idle,
   input  logic        queue_empty,
+  input  logic        queue_single,
   input  logic        pipeline_busy,
   input  logic        clear_done,
   input  logic [3:0]  update_empty,
@@ -36,7 +37,9 @@ module pqe_slice_control
   logic [1:0] running_command;
   logic running_side;
   logic [3:0] markers;
+  logic [3:0] markers_next;
   logic drained;
+  logic level_drained;
   logic complete;
 
   // command decode
@@ -57,13 +60,17 @@ module pqe_slice_control
   end
 
   // completion
+  // The last marker ends the level in the cycle that it leaves the probe
+  // queue, since no probe of the level can be behind it.
   assign drained = queue_empty && !pipeline_busy && update_empty == 4'hf;
+  assign markers_next = markers + 4'(marker);
+  assign level_drained = (queue_empty || (queue_single && marker)) && !pipeline_busy && update_empty == 4'hf;
 
   always_comb begin
     case (running_command)
       COMMAND_CLEAR: complete = clear_done;
       COMMAND_SEED: complete = drained;
-      default: complete = drained && fetch_finished && markers == 4'(SLICES);
+      default: complete = level_drained && fetch_finished && markers_next == 4'(SLICES);
     endcase
   end
 
@@ -93,10 +100,10 @@ module pqe_slice_control
       markers <= '0;
     end
     else if (done && running_command == COMMAND_EXPAND) begin
-      markers <= 4'(marker);
+      markers <= markers_next - 4'(SLICES);
     end
     else begin
-      markers <= markers + 4'(marker);
+      markers <= markers_next;
     end
   end
 

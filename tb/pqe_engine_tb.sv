@@ -2303,6 +2303,31 @@ module pqe_engine_tb;
     end
     $display("chain level turnaround %0d cycles from the last word to the next request", turnaround);
 
+    // odd fetch latency
+    // The latency is not part of this gap, but it moves every level's end by
+    // one cycle against the expand command, so the same chains must give the
+    // same turnaround.
+    fetch_latency = 6;
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      reverse = sweep == 1;
+      taken_clear();
+      graph_clear();
+      for (int i = 0; i <= MAX_HOPS; i++)
+        chain[i] = fresh_vertex_masked(127, i & 127);
+      for (int i = 0; i < MAX_HOPS; i++)
+        graph_add_edge(chain[i], chain[i + 1]);
+      if (reverse)
+        for (int i = 0; i < 3; i++)
+          graph_add_edge(chain[0], fresh_vertex(-1));
+      graph_build();
+      run_case($sformatf("%s chain at fetch latency %0d", reverse ? "reverse" : "forward", fetch_latency),
+               chain[0], chain[MAX_HOPS], RESULT_PATH, MAX_HOPS);
+      bench_check(turnaround_least == turnaround && turnaround_most == turnaround,
+                  $sformatf("chain levels at fetch latency %0d turn around in %0d to %0d cycles against %0d",
+                            fetch_latency, turnaround_least, turnaround_most, turnaround));
+    end
+    fetch_latency = 5;
+
     graph_random(3000, 1, 3);
     for (int q = 0; q < 4; q++)
       run_query(vertex_map[random_below(3000)], vertex_map[random_below(3000)]);
