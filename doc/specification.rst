@@ -270,8 +270,8 @@ chosen by cell count among all three. The first synthesis of the slice at
 a depth of 32 gave 15,314 cells (14,704 placed standard cells and 2,567
 taps after global placement). A depth of 64 adds about 3,000 cells and
 brings the slice nearest 20,000, so ``PROBE_QUEUE_DEPTH`` is 64. The bench's
-workload measures 5,192 probes per thousand cycles sustained at that depth
-and 5,181 at 32.
+workload measures 5,178 probes per thousand cycles sustained at that depth
+and 5,166 at 32.
 
 The model turns a level around in 26 cycles plus the fetch latency when
 nothing contends, 2 cycles over the budget of 24 cycles plus the fetch
@@ -280,6 +280,16 @@ cycle on the write. The cost is under 1% of the sustained rate. The rate of
 a single query whose only large level is just over 1,024 probes can fall
 below 4 (3.98 in one of the 47 such queries), so the target holds for the
 rate over a workload, not for every query.
+
+The RTL meets the budget. On a chain, where every level holds one list, the
+first fetch request of a level follows the last neighbor word of the level
+before by 24 cycles, at fetch latencies of 5 and 6 (bench test ``lookup``).
+Fetch control sends a word that finds its neighbor buffer empty straight to
+the crossbar and sends its first marker in the cycle that finds the level
+drained. Slice control reports level done in the cycle that the eighth
+marker leaves the probe queue. Query control adds the held counts in one
+register stage and chooses the next command from that sum directly, and
+the first frontier pop of a level comes with the expand command.
 
 Parameters
 ----------

@@ -6,8 +6,9 @@ level to the first fetch request of the next, at 24 cycles plus the fetch
 latency. The RTL of commit 827288a takes 32, and the throughput model 26.
 The runs below traced the 32 cycles in the engine bench, tried three RTL
 changes on the bench, and took them through global route at both levels.
-None of them is in the RTL, so the layouts and sign-off runs are unchanged,
-and the miss stays in ``signoff/pending``.
+The three changes went into the RTL together at commit 882f68b, with a
+bench test for the mutant that they let through, and the release 1.2 run
+builds both levels from that commit.
 
 Runs
 ----
@@ -169,13 +170,58 @@ endpoints of query control are the row register paths that it had before::
 The one-stage sum and the issue decision are not among its eight worst.
 Neither LG1 nor LG2 was routed or timed by the sign-off command.
 
-Why the RTL was not changed
----------------------------
+Taken into the RTL
+------------------
 
 The release 1.1 run was already rebuilding both levels from the frozen RTL
-when these runs were made, and a change of RTL needs a new layout of both
-levels, its sign-off and flat timing. At global route the changes cost
-nothing: the new slice paths keep 160 ps or more, and the issue decision of
-query control is not among its worst endpoints. They are the first item of
-the next layout pass. Until then the sustained rate, which the
-specification requires, holds at 5.192 probes a cycle without them.
+when the runs above were made, so the changes waited for the next layout
+pass. At global route they cost nothing: the new slice paths keep 160 ps or
+more, and the issue decision of query control is not among its worst
+endpoints.
+
+Survivor 111 of LM123 inverts the register output of ``finished`` in slice
+1, with the inverted value fed back, so the signal toggles every cycle from
+the expand command. The marker barrier already holds back the level's end
+until slice 1's last marker has reached slice 0, so the only effect is that
+slice 1 reports level done one cycle late when it is the last slice and the
+toggle is low in that cycle. The phase is fixed by the time from the expand
+command to the level's end, and at a fetch latency of 5 every chain level
+that slice 1 ends falls on a high phase. The lookup test now runs a forward
+and a reverse 64-hop chain at a fetch latency of 6, which moves every
+level's end by one cycle, and requires the same turnaround as the chains at
+5.
+
+Runs on commit 882f68b:
+
+- LK1: engine bench on a copy with the survivor written into the RTL of
+  fetch control (slice 1 only). The bench of 827288a passes on it. The new
+  bench fails it::
+
+      ERROR at 58353.9 ns: chain levels at fetch latency 6 turn around in 24 to 25 cycles against 24
+
+- LK2: ``signoff run --only design,bench,coverage,mutants`` at both levels.
+  Every group passes. The engine's mutant run catches 48 of 50, with 111
+  caught by ``test=lookup,seed=11``. Its two survivors (5 and 92) and the
+  slice's one (94) are those that the README lists.
+- LK3: engine bench at ``PROBE_QUEUE_DEPTH`` 32 on a copy, for the
+  specification's table: 5,166 probes per thousand cycles sustained,
+  against 5,178 at 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 827288a
+     - Commit 882f68b
+   * - Chain turnaround, last word to next request
+     - 32 cycles
+     - 24 cycles, at fetch latencies 5 and 6
+   * - Sustained rate, workload seed 1
+     - 5,192 probes per thousand cycles
+     - 5,178
+   * - Whole-search rate
+     - 3,149
+     - 3,324
+   * - Workload cycles
+     - 23,555
+     - 22,960
