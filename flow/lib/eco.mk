@@ -8,23 +8,9 @@ define eco_rules
 $$($(1)_RESULTS)/5_route_routed.odb: $$($(1)_RESULTS)/5_3_fillcell.odb
 	cp $$< $$@
 
-# A first round that leaves nothing but slew or capacitance misses, with no
-# timing worse than before, is followed by a second round on its database.
-# Repair next to the router's new wires reached a pin that the first round's
-# estimate had left under the limit (release 1.2, 11.5 ps over at SS). The
-# first round's log is kept under another name, because its error would
-# stop the log check.
 $$($(1)_WORK)/eco.stamp: $$($(1)_RESULTS)/5_route_routed.odb flow/lib/eco.tcl
-	rm -f $$($(1)_RESULTS)/5_route_rejected.odb $$($(1)_LOGS)/5_4_eco_round1.txt
-	if ! $$($(1)_ORFS) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_INPUT=$$($(1)_RESULTS)/5_route_routed.odb ECO_OUTPUT=$$($(1)_RESULTS)/5_route.odb; then \
-	  grep -q 'FLW-0989\] .*\.odb): [0-9]* slew or capacitance misses (was [0-9]*)$$$$' $$($(1)_LOGS)/5_4_eco.log || exit 1; \
-	  mv $$($(1)_LOGS)/5_4_eco.log $$($(1)_LOGS)/5_4_eco_round1.txt; \
-	  mv $$($(1)_RESULTS)/5_route_rejected.odb $$($(1)_RESULTS)/5_route_round1.odb; \
-	  mv $$($(1)_RESULTS)/5_route_rejected.sdc $$($(1)_RESULTS)/5_route_round1.sdc; \
-	  $$($(1)_ORFS) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 \
-	    ECO_INPUT=$$($(1)_RESULTS)/5_route_round1.odb ECO_OUTPUT=$$($(1)_RESULTS)/5_route.odb; \
-	fi
+	$$($(1)_ORFS) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=$$($(1)_RESULTS)/5_route_routed.odb ECO_OUTPUT=$$($(1)_RESULTS)/5_route.odb
 	$$($(1)_CHECK_LOGS)
 	touch $$@
 
