@@ -94,8 +94,8 @@ Slice budgets
 Each slice is signed off alone against port budgets that count from the
 mean clock arrival at its port registers (the specification, section Timing
 budgets). The engine keeps the rest of each path. The figures come from the
-release run: the slice's sign-off S9 on layout R7, its timing views, and
-flat timing of layouts R7 and E9.
+release 1.2 run: the slice's sign-off S22 on layout R12, its timing views,
+and flat timing of layouts R12 and E15.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ flat timing of layouts R7 and E9.
    * - ``fetch_*`` outputs
      - 150 ps clock to pin (820 ps output delay)
      - 70 ps in the strip, then the link's 400 ps
-     - setup +44.3 ps at SS, hold +44.3 ps at FF, fetch ports group
+     - setup +19.4 ps at SS, hold +28.7 ps at FF, fetch ports group
      - flat timing
    * - ``fetch_*`` inputs
      - 470 ps input delay, -60 ps minimum
@@ -118,23 +118,23 @@ flat timing of layouts R7 and E9.
    * - every other port
      - 500 ps input and output delay
      - 500 ps
-     - setup -55.5 ps into the slices and +177.1 ps out of them at SS
+     - setup +84.2 ps into the slices and +207.2 ps out of them at SS
      - flat timing, spine to slice and slice to spine groups
    * - insertion to the fetch registers at SS
      - at most 350 ps
      - none
-     - 335.3 to 340.4 ps mean, 347.0 ps at most
+     - 299.2 to 302.4 ps mean, 314.3 ps at most
      - flat timing
    * - port register skew
      - within 50 ps of their mean
      - none
-     - 89.8 ps at SS, 76 of 224 registers over
-     - S9
+     - 24.1 ps at SS, none of 224 registers over
+     - S22
    * - insertion in the views
      - none
      - the spine is balanced to it
-     - 317.4 ps at SS, 250.8 ps at TT, 212.7 ps at FF
-     - R7's views
+     - 273.3 ps at SS, 223.4 ps at TT, 198.4 ps at FF
+     - R12's views
 
 Clock
 -----
@@ -162,14 +162,10 @@ jitter at the pins must fit within it. The delivered models carry the
 engine's insertion delay with a source latency of 0, and the chip adds its
 own latency and clock driver. From the ``core_clk`` pin to the mean of the
 spine's and the slices' registers the insertion delay is, by flat timing of
-the release layouts R7 and E9,
-725.0 ps at SS and
-471.3 ps at FF, and
-from the ``reg_clk`` pin to the register block
-186.6 ps and
-126.3 ps. Of the path
-to the slices' registers, their own trees take 317.4 ps at SS and 212.7 ps
-at FF (views of layout R7).
+the release 1.2 layouts R12 and E15, 663.1 ps at SS and 445.4 ps at FF,
+and from the ``reg_clk`` pin to the register block 87.2 ps and 54.0 ps. Of
+the path to the slices' registers, their own trees take 273.3 ps at SS and
+198.4 ps at FF (views of layout R12).
 
 Resets
 ------
@@ -223,8 +219,8 @@ The static drop limit of 3% a rail is shared as 2% for the engine grid and
 1% inside a slice, because the drops of the two levels add. The analysis
 draws each slice's current from the midpoints of its M5 pins, 70.2 um above
 its lower edge. The engine grid drops
-1.15% on VDD and 1.06% on VSS (sign-off S10), and a slice 0.50%
-(sign-off S9).
+1.06% on VDD and 1.21% on VSS (sign-off S23), and a slice 0.38% on each
+rail (sign-off S22).
 
 Scan
 ----
@@ -232,9 +228,9 @@ Scan
 The engine has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain
 ``2s+k`` runs through one sixteenth of the spine's flops and then through
 chain ``k`` of the two chains of slice ``s``. The chains hold
-2,383 or 2,384 flops at the engine (352 or 353 of the spine's and
+2,378 or 2,379 flops at the engine (347 or 348 of the spine's and
 2,031 of the slice's), and each slice chain 2,031 (``make scan-sim-engine``
-on layout E7). The scan flops have only an inverted output, so a chain inverts at
+on layout E15). The scan flops have only an inverted output, so a chain inverts at
 every flop.
 
 In shift both clock ports carry the tester's 100 MHz shift clock, rising
@@ -340,17 +336,17 @@ views. ``make handoff-check-selftest`` applies the cases in
 and an OBS shrunk, and one clock-to-output scaled by 5%), and passes only if
 each fails for its stated reason.
 
-On slice layout R8 and engine layout E11 the abstract passes, and the
-Liberty misses at 6 of 1,146 figures at SS and 38 at FF, every one a
-clock-to-output at the register port. Every input figure agrees within 1%.
+In release 1.2 (layouts R12 and E15) the abstract passes, and the Liberty
+agrees with flat timing at every figure within 1%, worst 1.1 ps and 0.65%
+(``reg_rdata[7]`` at FF).
 
 ==========  =====  ===========================  ===========================
 Ports       Count  SS, worst ps and worst %     FF, worst ps and worst %
 ==========  =====  ===========================  ===========================
-fetch_req   144    -0.8 ps, 0.09%               -0.8 ps, 0.14%
-fetch_rsp   152    -0.7 ps, 0.09%               -0.7 ps, 0.14%
-reg         63     -2.4 ps, 1.07%               -2.0 ps, 1.68%
-scan        32     -1.1 ps, 0.09%               -1.2 ps, 0.15%
+fetch_req   144    -0.6 ps, 0.08%               -0.6 ps, 0.13%
+fetch_rsp   152    -0.6 ps, 0.07%               -0.6 ps, 0.11%
+reg         63     -0.8 ps, 0.36%               -0.8 ps, 0.65%
+scan        32     -1.1 ps, 0.10%               -1.1 ps, 0.15%
 ==========  =====  ===========================  ===========================
 
 The model is earlier than flat timing at every output. Its output table is
@@ -358,8 +354,8 @@ the driver's own load axis, so it leaves out the resistance of the net from
 the output buffer to the pin, and the error follows that resistance times
 the external load. The register port's nets are the longest (715 ohm on
 ``reg_ack``, against 130 ohm on ``fetch_req_vertex[82]``), and its
-clock-to-output the shortest (115 to 250 ps), so only there does the error
-pass 1%. It is optimistic for the chip's setup.
+clock-to-output the shortest (115 to 250 ps), so the error in percent is
+largest there. It is optimistic for the chip's setup.
 
 Known limitations
 -----------------
@@ -370,27 +366,13 @@ cell, and every figure that rests on them is an estimate, the slice's models
 at SS and FF included. The kit has no layout for the register file macro,
 which the GDS leaves as an empty cell.
 
-The block is not signed off. The figures below come from the release run:
-sign-off S9 (slice layout R7), S10 (engine layout E9) and flat timing of the
-same layouts (``runs/release_1.0.rst``).
+The block is not signed off. The figures below come from the release 1.2
+run: sign-off S22 (slice layout R12, SIGNOFF PASS), S23 (engine layout E15)
+and flat timing of the same layouts (``runs/release_1.2.rst``).
 
-- Setup at SS misses by 21.9 ps at the engine's meeting capture in query
-  control (S10), and by 17.2 ps at a parent SRAM's write data inside the
-  slice (S9, an estimate). Flat timing misses by 55.5 ps from the crossbar
-  into slice 0's crossbar input registers, through hold delay cells at the
-  slice's pins that its timing model does not show.
-- Hold misses by 10.0 ps at FF from the row status registers into query
-  control (S10), by 1.8 ps at FF at a slice input register (S9), and by up
-  to 19.5 ps at FF in flat timing.
-- The slice's port registers spread up to 89.8 ps from their mean at SS
-  against 50 ps, and 14 slice clock pins see up to 297.3 ps of slew at TT
-  against 60 ps (S9). One engine lockup latch sees 109.9 ps (S10).
-- 119 slice pins on one net and 45 engine pins exceed the 320 ps slew limit
-  at SS.
-- The engine's Liberty models miss flat timing by more than 1% at 802
-  figures at SS and 491 at FF (``make handoff-check``), by up to 12.0 ps at
-  the fetch ports and 68.0 ps on the ``scan_out`` clock-to-output.
-- The ECO stage on a routed database does not work yet.
-- The RTL turns a level around in 32 cycles plus the fetch latency (bench
-  run ``test=lookup``) against a budget of 24. The sustained rate still
-  holds at 5,192 probes per thousand cycles.
+- One register input in the spine, ``g_slice[3].u_row.ctrl_vertex[2]``,
+  sees 333.6 ps of slew at SS against 320 ps (S23), at the far end of a
+  142 um run on M3. Every other check of S23 passes, and flat timing passes
+  in both modes.
+- The engine's ECO stage refused its database over that pin, and the
+  release's engine was finished by hand from it.

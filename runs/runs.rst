@@ -573,7 +573,62 @@ parasitics, are in ``runs/signoff.csv``.
      - 172 delay cells added by its ECO stage
      - Release 1.1
 
-The bench figures come from ``signoff run signoff/pqe_engine.toml --only
-bench`` at a probe queue depth of 64 (run B2): 5,192 probes per thousand
-cycles sustained, 3,149 over the whole search, and 7 cycles for every parent
-lookup. At a depth of 32 (run B1) the same workload gave 5,181.
+   * - R12
+     - ``pqe_slice``, release 1.2 (RTL of 882f68b)
+     - detailed routing, ECO X10, fill and GDS; SIGNOFF PASS in S22
+     - -7.0 after routing, +10.7 after X10 (sign-off S22)
+     - -7.0 after routing, 0 after X10
+     - +5.4 (sign-off S22)
+     - 0
+     - 0 (sign-off S22)
+     - 24,967
+     - Release 1.2
+   * - X10
+     - ECO on R12, swaps, slew repair and hold
+     - every signal net routed again with its guides; fill and GDS
+     - -7.0 before, +10.7 after
+     - -7.0 before, 0 after
+     - +5.1 before, +8.7 after
+     - 0
+     - 0
+     - 12 cells swapped, 48 delay cells, 50 cells added, 25 resized
+     - Release 1.2
+   * - E15
+     - ``pqe_engine``, release 1.2, from R12's views
+     - detailed routing, ECO X11 and X11b (both refused), finish by hand
+       from X11b; SIGNOFF FAIL in S23 (pin slew at 1 pin)
+     - -38.4 after routing, +27.8 (sign-off S23)
+     - -44.9 after routing, 0 (sign-off S23)
+     - -0.7 after routing, +13.2 (sign-off S23)
+     - 0
+     - 0 (sign-off S23)
+     - 27,612 at global route
+     - Release 1.2
+   * - X11
+     - ECO on E15
+     - every signal net routed again with its guides; refused with 1 slew
+       pin over
+     - -38.4 before, +19.5 after
+     - -44.9 before, 0 after
+     - -0.7 before, +13.1 after
+     - 0
+     - 0
+     - 15 cells swapped, 151 delay cells, 164 cells added, 4 resized
+     - Release 1.2
+   * - X11b
+     - second ECO round on X11's database
+     - every signal net routed again; refused with the same pin over
+       (333.6 ps)
+     - +19.5 before, +27.1 after
+     - 0
+     - +13.1 before, +13.2 after
+     - 0
+     - 0
+     - 24 delay cells, 25 cells added, 1 resized
+     - Release 1.2
+
+The bench figures come from the bench runs of sign-off S22 and S23 at a
+probe queue depth of 64: 5,178 probes per thousand cycles sustained, 3,324
+over the whole search, and 7 cycles for every parent lookup. At a depth of
+32 (run LK3) the same workload gave 5,166. Runs B1 and B2, on the RTL before
+the level turnaround change, gave 5,181 and 5,192.

@@ -9,45 +9,48 @@ seven SRAM macros.
 
 ![routed engine](runs/pqe_engine_route.png)
 
-The release 1.1 run of `make signoff` from a clean checkout (commit 8039ebd)
-gives SIGNOFF PASS at `pqe_slice` (sign-off S19 on layout R11) and SIGNOFF
-FAIL at `pqe_engine` (sign-off S20 on layout E14), where two clock pins
-exceed the clock slew limit at TT. Every other check of the engine passes,
-flat timing across both levels passes in both modes at both corners, and so
-do the project's own checks. The engine is therefore not signed off. Both
-levels are routed to GDS at full size at 1.0 GHz, with scan chains at both
-levels, and the engine die is 347.76 x 602.64 um (0.2096 mm2), derived in
-the specification. The runs are in `runs/runs.rst`, the release in
-`runs/release_1.1.rst`, and the open misses in `signoff/pending`.
+The release 1.2 run of `make signoff` from a clean checkout (commit 14a43b6)
+gives SIGNOFF PASS at `pqe_slice` (sign-off S22 on layout R12) and SIGNOFF
+FAIL at `pqe_engine` (sign-off S23 on layout E15), where one register input
+in the spine exceeds the pin slew limit at SS by 13.6 ps. Every other check
+of the engine passes, flat timing across both levels passes in both modes at
+both corners, and so do the project's own checks. The engine is therefore
+not signed off. The engine's ECO stage refused its database over that pin,
+so the engine was finished by hand from the ECO stage's output
+(`runs/release_1.2.rst`). Both levels are routed to GDS at full size at
+1.0 GHz, with scan chains at both levels, and the engine die is 347.76 x
+602.64 um (0.2096 mm2), derived in the specification. The runs are in
+`runs/runs.rst` and the open misses in `signoff/pending`.
 
 ## Targets and results
 
-The figures come from the release 1.1 run at commit 8039ebd: slice layout
-R11 and its sign-off S19, engine layout E14 and its sign-off S20, and flat
+The figures come from the release 1.2 run at commit 14a43b6: slice layout
+R12 and its sign-off S22, engine layout E15 and its sign-off S23, and flat
 timing and the project's own checks in the same run
-(`runs/release_1.1.rst`).
+(`runs/release_1.2.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | WNS >= 0 | slice +16.9 ps; engine +8.3 ps; flat +8.3 ps | S19, S20, `make flat-timing` |
-| Hold at FF | WNS >= 0 | slice +5.6 ps; engine +12.3 ps; flat +6.4 ps (func and shift) | S19, S20, `make flat-timing` |
-| Clock skew at port registers | <= 50 ps | slice 25.1 ps; engine pass | S19, S20 |
-| Clock slew | <= 60 ps at TT | slice 42.7 ps; engine 90.5 ps at 2 of 5,636 pins (fail) | S19, S20 |
-| Pin slew | <= 320 ps at SS | slice 310.6 ps at most; engine 295.0 ps at most | S19, S20 |
-| Sustained probe rate | >= 4 probes a cycle | 5.192 (whole search 3.149) | bench `test=workload` in S19 and S20 |
-| Parent lookup | <= 8 cycles, same for every slice | 7 in every slice, on RTL and netlist | S19, S20 |
-| SLVT share | <= 35% of cells | slice 8.8%, engine 8.5% | `make vt-share` |
+| Core clock, setup at SS | WNS >= 0 | slice +10.7 ps; engine +27.8 ps; flat +10.7 ps | S22, S23, `make flat-timing` |
+| Hold at FF | WNS >= 0 | slice +5.4 ps; engine +13.2 ps; flat +8.7 ps (func and shift) | S22, S23, `make flat-timing` |
+| Clock skew at port registers | <= 50 ps | slice 24.1 ps; engine pass | S22, S23 |
+| Clock slew | <= 60 ps at TT | slice 33.2 ps; engine 46.2 ps | S22, S23 |
+| Pin slew | <= 320 ps at SS | slice 308.1 ps at most; engine 333.6 ps at 1 pin (fail) | S22, S23 |
+| Sustained probe rate | >= 4 probes a cycle | 5.178 (whole search 3.324) | bench `test=workload` in S22 and S23 |
+| Level turnaround | 24 cycles plus the fetch latency | 24 | bench `test=lookup` in S22 and S23 |
+| Parent lookup | <= 8 cycles, same for every slice | 7 in every slice, on RTL and netlist | S22, S23 |
+| SLVT share | <= 35% of cells | slice 10.5%, engine 5.6% | `make vt-share` |
 | Slice utilization | 54% at RTL freeze | 53.2% placed | `make check-floorplan` |
 | Channels between slice rows | <= 12 um | 4.32 um | engine floorplan |
-| Slice fetch insertion | <= 350 ps at SS | 344.8 ps at most | `make flat-timing` |
-| Coverage | >= 90% lines and branches | pass at both levels | S19, S20 |
+| Slice fetch insertion | <= 350 ps at SS | 314.3 ps at most | `make flat-timing` |
+| Coverage | >= 90% lines and branches | pass at both levels | S22, S23 |
 | Four-state reset check | no control output unknown | pass | `make fourstate` |
 | Scan shift simulation | every chain flushes | slice 2 chains of 2,031; engine 16 chains, two lockup latches | `make scan-sim-slice`, `make scan-sim-engine` |
-| Idle power | <= 15% of full load | 8.5%, 3.485 of 40.769 mW (estimate, SRAM power left out) | `make idle-power` |
-| Static IR drop | 1% slice, 2% engine | slice 0.44% (VDD) and 0.36% (VSS); engine 1.27% (VDD) and 1.26% (VSS) | S19, S20 |
-| Routing, DRC, LVS | pass | pass at both levels | S19, S20 |
-| Die area | <= 209,575 um2 | 209,574 um2 | S20 |
-| Hand-off views | abstract and Liberty agree with the layout and flat timing within 1% | pass, worst 1.1 ps (0.77% on `reg_rdata[21]` at FF) | `make handoff-check` |
+| Idle power | <= 15% of full load | 8.3%, 3.374 of 40.470 mW (estimate, SRAM power left out) | `make idle-power` |
+| Static IR drop | 1% slice, 2% engine | slice 0.38% (VDD) and 0.38% (VSS); engine 1.06% (VDD) and 1.21% (VSS) | S22, S23 |
+| Routing, DRC, LVS | pass | pass at both levels | S22, S23 |
+| Die area | <= 209,575 um2 | 209,574 um2 | S23 |
+| Hand-off views | abstract and Liberty agree with the layout and flat timing within 1% | pass, worst 1.1 ps (0.65% on `reg_rdata[7]` at FF) | `make handoff-check` |
 
 Figures that rest on the SRAM macros' timing or power are estimates, because
 the kit gives those macros a typical view only.
@@ -58,46 +61,41 @@ the kit gives those macros a typical view only.
 |---|---|---|---|---|---|
 | 1.0 | 4720ef8 | SIGNOFF FAIL (S9) | SIGNOFF FAIL (S10) | fail | `runs/release_1.0.rst` |
 | 1.1 | 8039ebd | SIGNOFF PASS (S19) | SIGNOFF FAIL (S20), clock slew at 2 pins | pass | `runs/release_1.1.rst` |
+| 1.2 | 14a43b6 | SIGNOFF PASS (S22) | SIGNOFF FAIL (S23), pin slew at 1 pin; finished by hand after the ECO stage | pass | `runs/release_1.2.rst` |
 
-Between the two releases, slice layout R10 and engine layout E13b were
+Between releases 1.0 and 1.1, slice layout R10 and engine layout E13b were
 built stage by stage with the flow of release 1.1, and gave SIGNOFF PASS at
 both levels (S14 and S18, `runs/closure_r10.rst`).
 
 ## Open items
 
-- The engine's clock slew at TT is 90.5 ps against 60 at two pins in S20,
-  each an outlier of its clock net (`runs/release_1.1.rst`). The clock tree
-  step now gives such outliers a buffer of their own. On E14's placement
-  (run CK1) the clock slew is then 54.3 ps at most, and the sign-off
-  command's slack, electrical and clocks checks pass (S21), but no release
-  run has confirmed it yet.
-- The slice's hold at FF (+5.6 ps in S19) leaves little of the 4 to 6 ps
+- The engine's pin slew is 333.6 ps against 320 at SS on one register input
+  in the spine (`g_slice[3].u_row.ctrl_vertex[2]`, S23). Its net runs
+  142 um up the spine on M3, and neither the ECO stage nor a second round of
+  it moves a wire to another layer (`runs/release_1.2.rst`). The release's
+  engine was finished by hand from the ECO stage's refused database, so
+  release 1.2 is not one uninterrupted `make signoff`.
+- The clock slew at TT, the engine's miss in release 1.1, passes in S23
+  (46.2 ps) with the clock tree's outlier buffers.
+- The slice's hold at FF (+5.4 ps in S22) leaves little of the 4 to 6 ps
   that flat timing takes from hold inside a block. Flat timing passes at
-  +6.4 ps.
-- Both levels' last endpoints were mended by their ECO stages in release
-  1.1: 13 SLVT swaps at the slice (X8), and 168 delay cells with every
-  signal net routed again at the engine (X9).
-- The slice's detailed route differs with the thread count. At 12 threads
-  the wire from the clock pin to the root buffer came out longer than at 6,
-  and the slice's insertion at SS rose by about 18 ps (287.9 against
-  270.5 ps in its view).
+  +8.7 ps.
+- Both levels' last endpoints were mended by their ECO stages, each of which
+  routed every signal net again: X10 at the slice and X11 and X11b at the
+  engine.
+- The slice's detailed route differs with the thread count, so layouts
+  repeat only at the same `NUM_CORES`.
 - The mutant runs pass with three survivors that change nothing at the
   engine's ports, so no bench test can catch them: the slice control's
   command register loading on every cycle (slice), one address bit of the
   visited bitmap's clear inverted, which clears the same 128 words in
   another order, and the search-probe count enabled outside the search, when
-  no probe moves (engine). The SRAM models now stop on an inverted macro
-  clock, which the two other survivors of S11b and S12 were.
+  no probe moves (engine).
 - The spine synthesizes to about 24,000 cells, against an estimate of 15,000
   in the plan. The locked size limit of the top level is met.
-- The RTL turns a level around in 32 cycles plus the fetch latency (bench
-  `test=lookup`), and the throughput model in 26, against a budget of 24.
-  Three RTL changes give 28, 30 and 30 cycles, and 24 together, pass the
-  bench runs made with them, and cost no slack at global route at either
-  level (`runs/level_turnaround.rst`). Together they leave one new mutant
-  survivor in fetch control. They are not in the RTL yet, because they need
-  a test for that survivor, a new routed layout of both levels and its
-  sign-off.
+- The throughput model turns a level around in 26 cycles plus the fetch
+  latency, 2 more than the RTL, so its rates are slightly low
+  (`runs/level_turnaround.rst`).
 
 ## Layout of the repository
 
