@@ -2240,6 +2240,21 @@ module pqe_engine_tb;
     end
   endtask
 
+  // chain of MAX_HOPS hops with v[6:0] = offset + step * i, and dead ends
+  // at the source for a reverse search
+  task automatic build_sweep_chain(input int offset, input int step, input bit reverse);
+    taken_clear();
+    graph_clear();
+    for (int i = 0; i <= MAX_HOPS; i++)
+      chain[i] = fresh_vertex_masked(127, (offset + step * i) & 127);
+    for (int i = 0; i < MAX_HOPS; i++)
+      graph_add_edge(chain[i], chain[i + 1]);
+    if (reverse)
+      for (int i = 0; i < 3; i++)
+        graph_add_edge(chain[0], fresh_vertex(-1));
+    graph_build();
+  endtask
+
   // parent lookup latency on every slice
 
   task automatic test_lookup();
@@ -2283,16 +2298,7 @@ module pqe_engine_tb;
       reverse = sweep < 4;
       step = (sweep % 4 < 2) ? 1 : 2;
       offset = (sweep % 2 == 0) ? 0 : (step == 1 ? 64 : 1);
-      taken_clear();
-      graph_clear();
-      for (int i = 0; i <= MAX_HOPS; i++)
-        chain[i] = fresh_vertex_masked(127, (offset + step * i) & 127);
-      for (int i = 0; i < MAX_HOPS; i++)
-        graph_add_edge(chain[i], chain[i + 1]);
-      if (reverse)
-        for (int i = 0; i < 3; i++)
-          graph_add_edge(chain[0], fresh_vertex(-1));
-      graph_build();
+      build_sweep_chain(offset, step, reverse);
       run_case($sformatf("%s parent sweep, step %0d, offset %0d", reverse ? "reverse" : "forward", step, offset),
                chain[0], chain[MAX_HOPS], RESULT_PATH, MAX_HOPS);
       if (turnaround == 0)
@@ -2310,16 +2316,7 @@ module pqe_engine_tb;
     fetch_latency = 6;
     for (int sweep = 0; sweep < 2; sweep++) begin
       reverse = sweep == 1;
-      taken_clear();
-      graph_clear();
-      for (int i = 0; i <= MAX_HOPS; i++)
-        chain[i] = fresh_vertex_masked(127, i & 127);
-      for (int i = 0; i < MAX_HOPS; i++)
-        graph_add_edge(chain[i], chain[i + 1]);
-      if (reverse)
-        for (int i = 0; i < 3; i++)
-          graph_add_edge(chain[0], fresh_vertex(-1));
-      graph_build();
+      build_sweep_chain(0, 1, reverse);
       run_case($sformatf("%s chain at fetch latency %0d", reverse ? "reverse" : "forward", fetch_latency),
                chain[0], chain[MAX_HOPS], RESULT_PATH, MAX_HOPS);
       bench_check(turnaround_least == turnaround && turnaround_most == turnaround,
