@@ -198,6 +198,52 @@ set_dont_use HB*
 repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
 unset_dont_use HB*
 
+# repeaters on long wires that repair leaves over the limit
+# The resizer judges a wire by its own resistance per micron, about half of
+# what extraction gives M2 and M3, so it sees no need to split a long run on
+# those layers. In release 1.2 a row register input at the end of 142 um of
+# M3 stayed at 333.6 ps after repair and after a second round. Loads still
+# over the slew limit on the extracted parasitics are taken off their net by
+# a repeater halfway between the driver and their centre, which quarters the
+# wire delay on either side.
+set repeater_cell [expr { [env_var_exists_and_non_empty ECO_REPEATER_CELL] ? $::env(ECO_REPEATER_CELL) : "BUFx4_ASAP7_75t_R" }]
+set slow_loads [dict create]
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] == 0 || [get_property $pin direction] ne "input" } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL" } {
+    continue
+  }
+  dict lappend slow_loads [$net getName] $iterm
+}
+set repeaters 0
+dict for { net_name iterms } $slow_loads {
+  set driver [[$block findNet $net_name] getFirstOutput]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  set loads {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set x [expr { ($driver_x + $sum_x / [llength $iterms]) / 2 }]
+  set y [expr { ($driver_y + $sum_y / [llength $iterms]) / 2 }]
+  insert_buffer -net $net_name -load_pins $loads -buffer_cell $repeater_cell \
+    -buffer_name eco_repeater -net_name eco_repeater_net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr repeaters
+  utl::info FLW 995 [format "repeater on %s for %d loads at (%.1f, %.1f) um" $net_name [llength $loads] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+utl::info FLW 996 "$repeaters repeaters for loads still over the slew limit"
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_buffering \
   -skip_gate_cloning -verbose
 
