@@ -60,7 +60,7 @@ it. Bench runs are named by their plusargs.
      - Read from the clock root, the trunk and slice tree leave no room for the fetch output budget in the 570 ps after the 400 ps budget and uncertainty.
      - medium
      - Port budgets count from the mean arrival at the registers, which at the engine are the slice clock pins. The slice's own insertion delay to its fetch output registers is held to 350 ps at SS, and the slice's output budget is written from it.
-     - the slice's port budgets in its constraints; engine sign-off timing on ``fetch_`` ports: the outputs pass in runs S5 and S7, the response inputs miss by 25.6 ps (S5) and 12.7 ps (S7) because the spine's clock lags the slices' registers; flat timing gives the slices' insertion to their fetch registers as 340.5 to 345.3 ps on average at SS (R5 and E7), and 413.9 to 419.4 ps with the clock-by-region tree of R8 and E11, over the budget, and 318.2 to 321.7 ps with the SLVT tree and ICGx3 gates of R10 in E13b, within it; in release 1.1 (R11 in E14) the slices' insertion reaches 344.8 ps at most, within it, and the fetch ports pass in S19 and S20; in release 1.2 (R12 in E15) it reaches 314.3 ps at most, and the fetch ports pass in S22 and S23
+     - the slice's port budgets in its constraints; engine sign-off timing on ``fetch_`` ports: the outputs pass in runs S5 and S7, the response inputs miss by 25.6 ps (S5) and 12.7 ps (S7) because the spine's clock lags the slices' registers; flat timing gives the slices' insertion to their fetch registers as 340.5 to 345.3 ps on average at SS (R5 and E7), and 413.9 to 419.4 ps with the clock-by-region tree of R8 and E11, over the budget, and 318.2 to 321.7 ps with the SLVT tree and ICGx3 gates of R10 in E13b, within it; in release 1.1 (R11 in E14) the slices' insertion reaches 344.8 ps at most, within it, and the fetch ports pass in S19 and S20; in release 1.2 (R12 in E15) it reaches 314.3 ps at most, and the fetch ports pass in S22 and S23; in release 1.3 (R13 in E16) it reaches 315.0 ps at most, and the fetch ports pass in S24 and S25
    * - R10
      - A first synthesis below 20,000 cells would push the probe queue to 64 entries only to add cells.
      - medium

@@ -94,8 +94,8 @@ Slice budgets
 Each slice is signed off alone against port budgets that count from the
 mean clock arrival at its port registers (the specification, section Timing
 budgets). The engine keeps the rest of each path. The figures come from the
-release 1.2 run: the slice's sign-off S22 on layout R12, its timing views,
-and flat timing of layouts R12 and E15.
+release 1.3 run: the slice's sign-off S24 on layout R13, its timing views,
+and flat timing of layouts R13 and E16.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ and flat timing of layouts R12 and E15.
    * - ``fetch_*`` outputs
      - 150 ps clock to pin (820 ps output delay)
      - 70 ps in the strip, then the link's 400 ps
-     - setup +19.4 ps at SS, hold +28.7 ps at FF, fetch ports group
+     - setup +21.4 ps at SS, hold +28.4 ps at FF, fetch ports group
      - flat timing
    * - ``fetch_*`` inputs
      - 470 ps input delay, -60 ps minimum
@@ -118,23 +118,23 @@ and flat timing of layouts R12 and E15.
    * - every other port
      - 500 ps input and output delay
      - 500 ps
-     - setup +84.2 ps into the slices and +207.2 ps out of them at SS
+     - setup +86.5 ps into the slices and +211.8 ps out of them at SS
      - flat timing, spine to slice and slice to spine groups
    * - insertion to the fetch registers at SS
      - at most 350 ps
      - none
-     - 299.2 to 302.4 ps mean, 314.3 ps at most
+     - 299.2 to 303.1 ps mean, 315.0 ps at most
      - flat timing
    * - port register skew
      - within 50 ps of their mean
      - none
      - 24.1 ps at SS, none of 224 registers over
-     - S22
+     - S24
    * - insertion in the views
      - none
      - the spine is balanced to it
      - 273.3 ps at SS, 223.4 ps at TT, 198.4 ps at FF
-     - R12's views
+     - R13's views
 
 Clock
 -----
@@ -162,10 +162,10 @@ jitter at the pins must fit within it. The delivered models carry the
 engine's insertion delay with a source latency of 0, and the chip adds its
 own latency and clock driver. From the ``core_clk`` pin to the mean of the
 spine's and the slices' registers the insertion delay is, by flat timing of
-the release 1.2 layouts R12 and E15, 663.1 ps at SS and 445.4 ps at FF,
-and from the ``reg_clk`` pin to the register block 87.2 ps and 54.0 ps. Of
+the release 1.3 layouts R13 and E16, 662.9 ps at SS and 445.2 ps at FF,
+and from the ``reg_clk`` pin to the register block 87.2 ps and 54.1 ps. Of
 the path to the slices' registers, their own trees take 273.3 ps at SS and
-198.4 ps at FF (views of layout R12).
+198.4 ps at FF (views of layout R13).
 
 Resets
 ------
@@ -219,8 +219,8 @@ The static drop limit of 3% a rail is shared as 2% for the engine grid and
 1% inside a slice, because the drops of the two levels add. The analysis
 draws each slice's current from the midpoints of its M5 pins, 70.2 um above
 its lower edge. The engine grid drops
-1.06% on VDD and 1.21% on VSS (sign-off S23), and a slice 0.38% on each
-rail (sign-off S22).
+1.06% on VDD and 1.21% on VSS (sign-off S25), and a slice 0.38% on each
+rail (sign-off S24).
 
 Scan
 ----
@@ -230,7 +230,7 @@ The engine has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain
 chain ``k`` of the two chains of slice ``s``. The chains hold
 2,378 or 2,379 flops at the engine (347 or 348 of the spine's and
 2,031 of the slice's), and each slice chain 2,031 (``make scan-sim-engine``
-on layout E15). The scan flops have only an inverted output, so a chain inverts at
+on layout E16). The scan flops have only an inverted output, so a chain inverts at
 every flop.
 
 In shift both clock ports carry the tester's 100 MHz shift clock, rising
@@ -336,7 +336,7 @@ views. ``make handoff-check-selftest`` applies the cases in
 and an OBS shrunk, and one clock-to-output scaled by 5%), and passes only if
 each fails for its stated reason.
 
-In release 1.2 (layouts R12 and E15) the abstract passes, and the Liberty
+In release 1.3 (layouts R13 and E16) the abstract passes, and the Liberty
 agrees with flat timing at every figure within 1%, worst 1.1 ps and 0.65%
 (``reg_rdata[7]`` at FF).
 
@@ -345,8 +345,8 @@ Ports       Count  SS, worst ps and worst %     FF, worst ps and worst %
 ==========  =====  ===========================  ===========================
 fetch_req   144    -0.6 ps, 0.08%               -0.6 ps, 0.13%
 fetch_rsp   152    -0.6 ps, 0.07%               -0.6 ps, 0.11%
-reg         63     -0.8 ps, 0.36%               -0.8 ps, 0.65%
-scan        32     -1.1 ps, 0.10%               -1.1 ps, 0.15%
+reg         63     -0.8 ps, 0.35%               -0.8 ps, 0.65%
+scan        32     -1.1 ps, 0.09%               -1.1 ps, 0.15%
 ==========  =====  ===========================  ===========================
 
 The model is earlier than flat timing at every output. Its output table is
@@ -366,13 +366,8 @@ cell, and every figure that rests on them is an estimate, the slice's models
 at SS and FF included. The kit has no layout for the register file macro,
 which the GDS leaves as an empty cell.
 
-The block is not signed off. The figures below come from the release 1.2
-run: sign-off S22 (slice layout R12, SIGNOFF PASS), S23 (engine layout E15)
-and flat timing of the same layouts (``runs/release_1.2.rst``).
-
-- One register input in the spine, ``g_slice[3].u_row.ctrl_vertex[2]``,
-  sees 333.6 ps of slew at SS against 320 ps (S23), at the far end of a
-  142 um run on M3. Every other check of S23 passes, and flat timing passes
-  in both modes.
-- The engine's ECO stage refused its database over that pin, and the
-  release's engine was finished by hand from it.
+The block is signed off. Release 1.3 gives SIGNOFF PASS at the slice (S24
+on layout R13) and at the engine (S25 on layout E16), and flat timing of the
+same layouts passes in both modes at SS and FF (``runs/release_1.3.rst``).
+The thinnest margins are the slice's hold at FF, +5.4 ps alone and +8.7 ps
+in flat timing, and setup at SS, +10.7 ps in the slice and in flat timing.

@@ -626,9 +626,65 @@ parasitics, are in ``runs/signoff.csv``.
      - 0
      - 24 delay cells, 25 cells added, 1 resized
      - Release 1.2
+   * - X12
+     - ECO on E15's routed database with the repeater step of commit
+       b2f632f, 6 threads
+     - every signal net routed again with its guides; accepted, 0 slew
+       pins over
+     - -38.4 before, +19.5 after
+     - -44.9 before, 0 after
+     - -0.7 before, +13.1 after
+     - 0
+     - 0 (router's count)
+     - 15 cells swapped, 151 delay cells, 1 repeater, 165 cells added, 4
+       resized
+     - Release 1.3
+   * - R13
+     - ``pqe_slice``, release 1.3 (RTL of 882f68b)
+     - detailed routing, ECO X13, fill and GDS; SIGNOFF PASS in S24
+     - -7.0 after routing, +10.7 after X13 (sign-off S24)
+     - -7.0 after routing, 0 after X13
+     - +5.4 (sign-off S24)
+     - 0
+     - 0 (sign-off S24)
+     - 24,967
+     - Release 1.3
+   * - X13
+     - ECO on R13, swaps, slew repair, repeater step and hold
+     - every signal net routed again with its guides; no repeater placed;
+       fill and GDS
+     - -7.0 before, +10.7 after
+     - -7.0 before, 0 after
+     - +5.1 before, +8.7 after
+     - 0
+     - 0
+     - 12 cells swapped, 48 delay cells, 50 cells added, 25 resized
+     - Release 1.3
+   * - E16
+     - ``pqe_engine``, release 1.3, from R13's views
+     - detailed routing, ECO X14, fill and GDS; SIGNOFF PASS in S25
+     - -38.4 after routing, +19.5 (sign-off S25)
+     - -44.9 after routing, 0 (sign-off S25)
+     - -0.7 after routing, +14.1 (sign-off S25)
+     - 0
+     - 0 (sign-off S25)
+     - 27,777 in the final netlist
+     - Release 1.3
+   * - X14
+     - ECO on E16, as X12 on 12 threads
+     - every signal net routed again with its guides; accepted, 0 slew
+       pins over
+     - -38.4 before, +19.5 after
+     - -44.9 before, 0 after
+     - -0.7 before, +13.1 after
+     - 0
+     - 0
+     - 15 cells swapped, 151 delay cells, 1 repeater, 165 cells added, 4
+       resized
+     - Release 1.3
 
-The bench figures come from the bench runs of sign-off S22 and S23 at a
-probe queue depth of 64: 5,178 probes per thousand cycles sustained, 3,324
-over the whole search, and 7 cycles for every parent lookup. At a depth of
-32 (run LK3) the same workload gave 5,166. Runs B1 and B2, on the RTL before
-the level turnaround change, gave 5,181 and 5,192.
+The bench figures come from the bench runs of sign-off S24 and S25 (and S22
+and S23 before them) at a probe queue depth of 64: 5,178 probes per thousand
+cycles sustained, 3,324 over the whole search, and 7 cycles for every parent
+lookup. At a depth of 32 (run LK3) the same workload gave 5,166. Runs B1 and
+B2, on the RTL before the level turnaround change, gave 5,181 and 5,192.

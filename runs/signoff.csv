@@ -7,20 +7,20 @@ pqe_engine,bench_lookup_cycles_min,7
 pqe_engine,bench_probes_per_kcycle,5178
 pqe_engine,bench_search_probes_per_kcycle,3324
 pqe_engine,bench_workload_start_ns,186
-pqe_engine,cell_area_um2,4503.48
+pqe_engine,cell_area_um2,4502.11
 pqe_engine,core_area_um2,205487
 pqe_engine,die_area_um2,209574
 pqe_engine,excepted_endpoints,568
 pqe_engine,exceptions,18
-pqe_engine,hold_slack_ns,0.013229
+pqe_engine,hold_slack_ns,0.014066
 pqe_engine,lookup_cycles_spread,0
 pqe_engine,max_delays_ns,1
 pqe_engine,period_ns,1
-pqe_engine,power_mw,339.337
-pqe_engine,setup_slack_ns,0.027771
+pqe_engine,power_mw,339.338
+pqe_engine,setup_slack_ns,0.019492
 pqe_engine,synth_cells,23919
 pqe_engine,timed_endpoints,24586
-pqe_engine,wire_length_um,389802
+pqe_engine,wire_length_um,389724
 pqe_slice,bench_cycles,22960
 pqe_slice,bench_idle_end_ns,23581
 pqe_slice,bench_idle_start_ns,23181

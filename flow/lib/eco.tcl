@@ -199,13 +199,13 @@ repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
 unset_dont_use HB*
 
 # repeaters on long wires that repair leaves over the limit
-# The resizer judges a wire by its own resistance per micron, about half of
-# what extraction gives M2 and M3, so it sees no need to split a long run on
-# those layers. In release 1.2 a row register input at the end of 142 um of
-# M3 stayed at 333.6 ps after repair and after a second round. Loads still
-# over the slew limit on the extracted parasitics are taken off their net by
-# a repeater halfway between the driver and their centre, which quarters the
-# wire delay on either side.
+# The resizer decides on a split by its own estimate of the wire, from the
+# Steiner tree and a fixed resistance and capacitance per micron, and by that
+# estimate a two-load net needs none. In release 1.2 a row register input at
+# the end of 142 um of M3 stayed at 333.6 ps after repair and after a second
+# round. Loads still over the slew limit on the extracted parasitics are
+# taken off their net by a repeater halfway between the driver and their
+# centre, which quarters the wire delay on either side.
 set repeater_cell [expr { [env_var_exists_and_non_empty ECO_REPEATER_CELL] ? $::env(ECO_REPEATER_CELL) : "BUFx4_ASAP7_75t_R" }]
 set slow_loads [dict create]
 foreach name [slew_violators] {

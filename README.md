@@ -9,47 +9,46 @@ seven SRAM macros.
 
 ![routed engine](runs/pqe_engine_route.png)
 
-The release 1.2 run of `make signoff` from a clean checkout (commit 14a43b6)
-gives SIGNOFF PASS at `pqe_slice` (sign-off S22 on layout R12) and SIGNOFF
-FAIL at `pqe_engine` (sign-off S23 on layout E15), where one register input
-in the spine exceeds the pin slew limit at SS by 13.6 ps. Every other check
-of the engine passes, flat timing across both levels passes in both modes at
-both corners, and so do the project's own checks. The engine is therefore
-not signed off. The engine's ECO stage refused its database over that pin,
-so the engine was finished by hand from the ECO stage's output
-(`runs/release_1.2.rst`). Both levels are routed to GDS at full size at
-1.0 GHz, with scan chains at both levels, and the engine die is 347.76 x
-602.64 um (0.2096 mm2), derived in the specification. The runs are in
-`runs/runs.rst` and the open misses in `signoff/pending`.
+The release 1.3 run of `make signoff` from a clean checkout (commit b2f632f)
+built both levels to GDS, each through its ECO stage, without a stop. Its
+engine verdict failed only on the pending row of the slew pin that the ECO
+stage had now repaired. With that row removed (commit 6c4b411), `make
+signoff` in the same checkout rebuilt no layout and gives SIGNOFF PASS at
+`pqe_slice` (sign-off S24 on layout R13) and at `pqe_engine` (sign-off S25
+on layout E16). The block is signed off. Flat timing across both levels
+passes in both modes at both corners, and so do the project's own checks
+(`runs/release_1.3.rst`). Both levels are routed at full size at 1.0 GHz,
+with scan chains at both levels, and the engine die is 347.76 x 602.64 um
+(0.2096 mm2), derived in the specification. The runs are in `runs/runs.rst`.
 
 ## Targets and results
 
-The figures come from the release 1.2 run at commit 14a43b6: slice layout
-R12 and its sign-off S22, engine layout E15 and its sign-off S23, and flat
+The figures come from the release 1.3 run at commit b2f632f: slice layout
+R13 and its sign-off S24, engine layout E16 and its sign-off S25, and flat
 timing and the project's own checks in the same run
-(`runs/release_1.2.rst`).
+(`runs/release_1.3.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | WNS >= 0 | slice +10.7 ps; engine +27.8 ps; flat +10.7 ps | S22, S23, `make flat-timing` |
-| Hold at FF | WNS >= 0 | slice +5.4 ps; engine +13.2 ps; flat +8.7 ps (func and shift) | S22, S23, `make flat-timing` |
-| Clock skew at port registers | <= 50 ps | slice 24.1 ps; engine pass | S22, S23 |
-| Clock slew | <= 60 ps at TT | slice 33.2 ps; engine 46.2 ps | S22, S23 |
-| Pin slew | <= 320 ps at SS | slice 308.1 ps at most; engine 333.6 ps at 1 pin (fail) | S22, S23 |
-| Sustained probe rate | >= 4 probes a cycle | 5.178 (whole search 3.324) | bench `test=workload` in S22 and S23 |
-| Level turnaround | 24 cycles plus the fetch latency | 24 | bench `test=lookup` in S22 and S23 |
-| Parent lookup | <= 8 cycles, same for every slice | 7 in every slice, on RTL and netlist | S22, S23 |
+| Core clock, setup at SS | WNS >= 0 | slice +10.7 ps; engine +19.5 ps; flat +10.7 ps | S24, S25, `make flat-timing` |
+| Hold at FF | WNS >= 0 | slice +5.4 ps; engine +14.1 ps; flat +8.7 ps (func and shift) | S24, S25, `make flat-timing` |
+| Clock skew at port registers | <= 50 ps | slice 24.1 ps; engine pass | S24, S25 |
+| Clock slew | <= 60 ps at TT | slice 33.2 ps; engine 46.1 ps | S24, S25 |
+| Pin slew | <= 320 ps at SS | slice 308.1 ps; engine 287.1 ps, at most | S24, S25 |
+| Sustained probe rate | >= 4 probes a cycle | 5.178 (whole search 3.324) | bench `test=workload` in S24 and S25 |
+| Level turnaround | 24 cycles plus the fetch latency | 24 | bench `test=lookup` in S24 and S25 |
+| Parent lookup | <= 8 cycles, same for every slice | 7 in every slice, on RTL and netlist | S24, S25 |
 | SLVT share | <= 35% of cells | slice 10.5%, engine 5.6% | `make vt-share` |
 | Slice utilization | 54% at RTL freeze | 53.2% placed | `make check-floorplan` |
 | Channels between slice rows | <= 12 um | 4.32 um | engine floorplan |
-| Slice fetch insertion | <= 350 ps at SS | 314.3 ps at most | `make flat-timing` |
-| Coverage | >= 90% lines and branches | pass at both levels | S22, S23 |
+| Slice fetch insertion | <= 350 ps at SS | 315.0 ps at most | `make flat-timing` |
+| Coverage | >= 90% lines and branches | pass at both levels | S24, S25 |
 | Four-state reset check | no control output unknown | pass | `make fourstate` |
 | Scan shift simulation | every chain flushes | slice 2 chains of 2,031; engine 16 chains, two lockup latches | `make scan-sim-slice`, `make scan-sim-engine` |
-| Idle power | <= 15% of full load | 8.3%, 3.374 of 40.470 mW (estimate, SRAM power left out) | `make idle-power` |
-| Static IR drop | 1% slice, 2% engine | slice 0.38% (VDD) and 0.38% (VSS); engine 1.06% (VDD) and 1.21% (VSS) | S22, S23 |
-| Routing, DRC, LVS | pass | pass at both levels | S22, S23 |
-| Die area | <= 209,575 um2 | 209,574 um2 | S23 |
+| Idle power | <= 15% of full load | 8.3%, 3.374 of 40.471 mW (estimate, SRAM power left out) | `make idle-power` |
+| Static IR drop | 1% slice, 2% engine | slice 0.38% (VDD) and 0.38% (VSS); engine 1.06% (VDD) and 1.21% (VSS) | S24, S25 |
+| Routing, DRC, LVS | pass | pass at both levels | S24, S25 |
+| Die area | <= 209,575 um2 | 209,574 um2 | S25 |
 | Hand-off views | abstract and Liberty agree with the layout and flat timing within 1% | pass, worst 1.1 ps (0.65% on `reg_rdata[7]` at FF) | `make handoff-check` |
 
 Figures that rest on the SRAM macros' timing or power are estimates, because
@@ -62,27 +61,27 @@ the kit gives those macros a typical view only.
 | 1.0 | 4720ef8 | SIGNOFF FAIL (S9) | SIGNOFF FAIL (S10) | fail | `runs/release_1.0.rst` |
 | 1.1 | 8039ebd | SIGNOFF PASS (S19) | SIGNOFF FAIL (S20), clock slew at 2 pins | pass | `runs/release_1.1.rst` |
 | 1.2 | 14a43b6 | SIGNOFF PASS (S22) | SIGNOFF FAIL (S23), pin slew at 1 pin; finished by hand after the ECO stage | pass | `runs/release_1.2.rst` |
+| 1.3 | b2f632f | SIGNOFF PASS (S24) | SIGNOFF PASS (S25), with the pending list emptied (6c4b411) | pass | `runs/release_1.3.rst` |
 
 Between releases 1.0 and 1.1, slice layout R10 and engine layout E13b were
 built stage by stage with the flow of release 1.1, and gave SIGNOFF PASS at
 both levels (S14 and S18, `runs/closure_r10.rst`).
 
-## Open items
+## Open items and known weaknesses
 
-- The engine's pin slew is 333.6 ps against 320 at SS on one register input
-  in the spine (`g_slice[3].u_row.ctrl_vertex[2]`, S23). Its net runs
-  142 um up the spine on M3, and neither the ECO stage nor a second round of
-  it moves a wire to another layer (`runs/release_1.2.rst`). The release's
-  engine was finished by hand from the ECO stage's refused database, so
-  release 1.2 is not one uninterrupted `make signoff`.
-- The clock slew at TT, the engine's miss in release 1.1, passes in S23
-  (46.2 ps) with the clock tree's outlier buffers.
-- The slice's hold at FF (+5.4 ps in S22) leaves little of the 4 to 6 ps
+`signoff/pending` is empty. The items below are margins and limits of the
+checks, not misses.
+
+- The engine's last slew pin, a row register input at the end of 142 um of
+  M3 in release 1.2, is cleared by the ECO stage's repeater step
+  (`runs/release_1.3.rst`). The step acts only on loads that the ECO stage's
+  own extraction shows over the limit, so a load that its new route pushes
+  over is left, and the stage then refuses its database.
+- The slice's hold at FF (+5.4 ps in S24) leaves little of the 4 to 6 ps
   that flat timing takes from hold inside a block. Flat timing passes at
   +8.7 ps.
 - Both levels' last endpoints were mended by their ECO stages, each of which
-  routed every signal net again: X10 at the slice and X11 and X11b at the
-  engine.
+  routed every signal net again: X13 at the slice and X14 at the engine.
 - The slice's detailed route differs with the thread count, so layouts
   repeat only at the same `NUM_CORES`.
 - The mutant runs pass with three survivors that change nothing at the
