@@ -4,9 +4,11 @@ Release 1.4 runs
 Release 1.4 is to show that ``make signoff`` gives SIGNOFF PASS from two
 clean checkouts that route to different layouts. Each attempt runs two clean
 clones of one commit on this machine, with empty ``build/`` folders and
-different thread counts. Two attempts have been made, and neither reached
-SIGNOFF PASS at both levels. The release is not made, and release 1.3 stays
-the last signed-off one.
+different thread counts. Three attempts have been made. In the third, run E
+gave SIGNOFF PASS at both levels, with flat timing and the project's own
+checks passing. Run F had routed both levels and was in its engine's ECO
+stage when this record was written, so the release is not yet shown from
+two checkouts.
 
 First attempt: runs A and B
 ---------------------------
@@ -302,6 +304,119 @@ threads, to +10.4 ps of setup and +5.1 ps of hold at FF, kept as routed.
 Its sign-off S34, run with ``--only clocks,slack,electrical``, passes
 ``slack`` and ``electrical`` and gives 28.667 ps of clock slew at TT, but the
 port skew at SS has risen to 46.4 ps against 50.
+
+Third attempt: runs E and F
+---------------------------
+
+Commit c3670ec adds the slice clock tree rule of commits 59130ec and
+c7ced5a to the second attempt's commit. Two clean clones of it ran from
+23:08. Run E ran ``make signoff NUM_CORES=8`` in one go. Run F used
+``NUM_CORES=7`` and was held after the engine's global route. When run E's
+slice had routed, its sign-off checks ``clocks`` and ``slack`` (S35) showed
+the clock slew at TT at 29.98 ps, so the pending row of the slice's clock
+slew had no miss left. Commit 72c92db removed the row, and both clones were
+moved to that commit before their sign-off stages. It changes only
+``signoff/pending``, which no layout stage reads.
+
+What happened in runs E and F
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Both slices reached the same figures after global routing (+13.7 ps of
+  setup at SS, +9.6 ps of hold at FF). Run E's slice routed to +11.5 ps and
+  +3.0 ps, and run F's to +10.4 ps and +5.1 ps. Both ECO stages kept the
+  router's databases (X25 and X27). The leaf that missed in the second
+  attempt now routes on the clock layers, and the clock slew at TT is
+  29.98 ps in run E and 28.67 ps in run F.
+* Run E's engine reached +25.1 ps of setup and +14.8 ps of hold after global
+  routing and routed to +7.8 ps and +2.9 ps, with 4.3 ps of slew slack,
+  under the ECO stage's 5 ps guard. Its ECO stage X26 found no setup
+  endpoint to swap, added 241 delay cells for hold, routed every signal net
+  again from its guides to 0 violations, and kept the database::
+
+      [INFO FLW-0986] detailed routing left 0 violations
+      [INFO FLW-0980] after  setup  slow  WNS     18.4 ps  TNS       0.0 ps
+      [INFO FLW-0980] after  hold   fast  WNS     12.4 ps  TNS       0.0 ps
+      [INFO FLW-0992] after: 0 pins over the slew limit, 0 over the capacitance limit, worst slew slack 20.4 ps
+      [INFO FLW-0990] ECO done in 51.9 minutes: 241 delay cells, 244 cells added, 4 resized, 0 swapped, 456 nets changed, 30065 routed again
+
+* Run E's sign-off gives SIGNOFF PASS at both levels (S37 and S38)::
+
+      SIGNOFF PASS pqe_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+      SIGNOFF PASS pqe_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+  Flat timing passes in both modes at both corners (setup +11.5 ps at SS,
+  hold +2.6 ps at FF), and so do the hand-off check (worst 1.0 ps, 0.80%),
+  both scan simulations, the SLVT share (slice 9.2%, engine 4.1%), idle
+  power (8.1%), the floorplan check and the four-state check with its
+  self-tests. ``make signoff`` exited 0 after 4 h 18 min, beside run F.
+* Run F was let go when run E's engine had finished its ECO stage, but run
+  E's sign-off and its own checks were then still to come. With both
+  running, the kernel's out-of-memory killer ended run F's engine router
+  after 21.8 minutes (peak 21.7 GB)::
+
+      Command terminated by signal 9
+      make: *** [Makefile:201: signoff-layout] Error 2
+
+  ``make signoff NUM_CORES=7`` was started again in the same checkout. It
+  found every slice stage and the engine's global route up to date and
+  began again at the engine's detailed routing, from the same database.
+* Run F's engine routed to -12.3 ps of setup, +0.1 ps of hold at FF and
+  2 pins over the slew limit (slew slack -10.5 ps). Its ECO stage X28
+  swapped 12 cells to SLVT (+16.1 ps, 0 slew pins), added 307 delay cells
+  for hold and was routing every signal net again when this record was
+  written. Its figures after the route, its GDS and its sign-off are not
+  part of this record.
+
+Figures of runs E and F
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run E (8 threads)
+     - Run F (7 threads)
+   * - slice global route: setup at SS, hold at FF, cells
+     - +13.7 ps, +9.6 ps, 23,841
+     - +13.7 ps, +9.6 ps, 23,841
+   * - slice detailed route: time, memory, wire, vias
+     - 55 min, 14.4 GB, 191,600 um, 262,216
+     - 59 min, 13.3 GB, 191,637 um, 262,770
+   * - slice routed: setup at SS, hold at FF (R18, R19)
+     - +11.5 ps, +3.0 ps
+     - +10.4 ps, +5.1 ps
+   * - slice ECO stage
+     - X25: kept as routed
+     - X27: kept as routed
+   * - slice clock slew at TT, port skew at SS (S35, S36)
+     - 29.98 ps, 46.96 ps
+     - 28.67 ps, 46.40 ps
+   * - engine global route: setup at SS, hold at FF, cells
+     - +25.1 ps, +14.8 ps, 29,350
+     - +25.9 ps, +14.3 ps, 29,368
+   * - engine detailed route: time, memory, wire, vias
+     - 46 min, 22.5 GB, 386,928 um, 330,498
+     - 54 min, 22.4 GB, 387,132 um, 330,168
+   * - engine routed: setup at SS, hold at FF, slew slack (E21, E22)
+     - +7.8 ps, +2.9 ps, 4.3 ps
+     - -12.3 ps, +0.1 ps, -10.5 ps on 2 pins
+   * - engine ECO stage
+     - X26: 241 delay cells, every signal net routed again to 0
+       violations; kept at +18.4 ps, +12.4 ps and 20.4 ps of slew slack, in
+       51.9 min
+     - X28: 12 SLVT swaps (+16.1 ps), 307 delay cells, every signal net routed again; not finished at this record
+   * - sign-off
+     - slice S37: SIGNOFF PASS; engine S38: SIGNOFF PASS
+     - not reached at this record
+   * - engine clock slew at TT
+     - 57.58 ps (limit 60)
+     - not reached
+   * - flat timing: setup at SS, hold at FF
+     - +11.5 ps, +2.6 ps, pass
+     - not reached
+
+The slices part only in detailed routing, and end 1.1 ps of setup and 2.1
+ps of hold apart. The engines reach +25.1 and +25.9 ps after global routing and routed to +7.8 and -12.3 ps, 20.1 ps apart.
 
 What was not run
 ----------------

@@ -278,3 +278,27 @@ Both slices missed the clock slew at TT on four registers of one leaf.
 That miss comes from the clock tree rule, not from the route: the leaf was
 routed on M2 and M3 in both runs, because the global router keeps only
 non-leaf clock nets to the clock layers (``runs/release_1.4.rst``).
+
+Release 1.4, third attempt
+--------------------------
+
+Commit c3670ec, with the slice clock tree rule of commits 59130ec and
+c7ced5a, was built from two clean clones at 8 and 7 threads (runs E and
+F). The slices reached the same figures after global routing (+13.7 ps of
+setup, +9.6 ps of hold) and routed to +11.5 and +10.4 ps of setup and +3.0
+and +5.1 ps of hold: a swing of 1.1 ps of setup and 2.1 ps of hold. Both
+were kept as routed, and both give the clock slew at TT under 30 ps.
+
+The engines reached +25.1 and +25.9 ps after global routing and routed to
++7.8 and -12.3 ps, a swing of 20.1 ps, against 30.7 ps in the second
+attempt. Hold at FF fell from +14.8 and +14.3 ps to +2.9 and +0.1 ps. Both
+ECO stages took the edit path: run E's on its slew slack of 4.3 ps, under
+the stage's 5 ps guard, and run F's on its setup and on 2 slew pins, which
+12 SLVT swaps cleared. Each then added delay cells for hold and routed
+every signal net again (X26 and X28). Run F's ECO stage was still
+routing when this record was written.
+
+The engine therefore still reaches its ECO stage without a guard band
+larger than its swing. The ECO stage has now routed every net to 0
+violations in each of its finished runs since commit 19f9af0 (X20, X24
+and X26).

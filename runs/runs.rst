@@ -1014,6 +1014,109 @@ parasitics, are in ``runs/signoff.csv``.
      - 0
      - 23,841 at global route
      - ``runs/release_1.4.rst``
+   * - R18
+     - ``pqe_slice``, release 1.4 run E (c3670ec), 8 threads
+     - detailed routing, ECO X25, fill and GDS
+     - +13.7 at global route, +11.5 routed and in S37
+     - 0
+     - +9.6 at global route, +3.0 routed and in S37
+     - 0
+     - 0
+     - 23,841 at global route
+     - ``runs/release_1.4.rst``
+   * - X25
+     - ECO on R18
+     - database kept as routed (FLW-0981)
+     - +11.5
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - no change
+     - ``runs/release_1.4.rst``
+   * - S35
+     - ``signoff run --only clocks,slack`` on R18
+     - clock slew at TT 29.98 ps, port skew at SS 46.96 ps; only the pending
+       row with no miss under it fails
+     - +11.5
+     - 0
+     - +3.0
+     -
+     -
+     -
+     - ``runs/release_1.4.rst``
+   * - R19
+     - ``pqe_slice``, release 1.4 run F (c3670ec), 7 threads
+     - detailed routing, ECO X27, fill and GDS
+     - +13.7 at global route, +10.4 routed
+     - 0
+     - +9.6 at global route, +5.1 routed
+     - 0
+     - 0
+     - 23,841 at global route
+     - ``runs/release_1.4.rst``
+   * - X27
+     - ECO on R19
+     - database kept as routed (FLW-0981)
+     - +10.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - no change
+     - ``runs/release_1.4.rst``
+   * - S36
+     - ``signoff run --only clocks,slack`` on R19 (commit 72c92db)
+     - clocks and slack pass: clock slew at TT 28.667 ps, port skew at SS
+       46.40 ps
+     - +10.4
+     - 0
+     - +5.1
+     -
+     -
+     -
+     - ``runs/release_1.4.rst``
+   * - E21
+     - ``pqe_engine``, release 1.4 run E, from R18's views
+     - detailed routing, ECO X26, fill and GDS
+     - +25.1 at global route, +7.8 routed
+     - 0
+     - +14.8 at global route, +2.9 routed
+     - 0
+     - 0
+     - 29,350 at global route
+     - ``runs/release_1.4.rst``
+   * - X26
+     - ECO on E21, every signal net routed again from its guides
+     - accepted (FLW-0990)
+     - +7.8 before, +18.4 after the route and in S38
+     - 0
+     - +2.9 before, +12.4 after and in S38
+     - 0
+     - 0 (10,943 after the first pass)
+     - 0 swaps, 241 delay cells, 456 nets changed, 30,065 routed again;
+       51.9 min
+     - ``runs/release_1.4.rst``
+   * - S37
+     - slice sign-off of run E (``make signoff``, commit 72c92db) on R18
+     - SIGNOFF PASS: 26 passed
+     - +11.5
+     - 0
+     - +3.0
+     - 0
+     - 0
+     -
+     - ``runs/release_1.4.rst``
+   * - S38
+     - engine sign-off of run E on E21 after X26
+     - SIGNOFF PASS: 28 passed
+     - +18.4
+     - 0
+     - +12.4
+     - 0
+     - 0
+     -
+     - ``runs/release_1.4.rst``
 
 The bench figures come from the bench runs of sign-off S24 and S25 (and S22
 and S23 before them) at a probe queue depth of 64: 5,178 probes per thousand
