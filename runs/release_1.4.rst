@@ -4,11 +4,10 @@ Release 1.4 runs
 Release 1.4 is to show that ``make signoff`` gives SIGNOFF PASS from two
 clean checkouts that route to different layouts. Each attempt runs two clean
 clones of one commit on this machine, with empty ``build/`` folders and
-different thread counts. Three attempts have been made. In the third, run E
-gave SIGNOFF PASS at both levels, with flat timing and the project's own
-checks passing. Run F had routed both levels and was in its engine's ECO
-stage when this record was written, so the release is not yet shown from
-two checkouts.
+different thread counts. Three attempts have been made. In the third, runs
+E and F of commit c3670ec, signed off at commit 72c92db, both gave SIGNOFF
+PASS at both levels, with flat timing and the project's own checks passing.
+That is release 1.4, and its figures come from run E.
 
 First attempt: runs A and B
 ---------------------------
@@ -360,12 +359,28 @@ What happened in runs E and F
   ``make signoff NUM_CORES=7`` was started again in the same checkout. It
   found every slice stage and the engine's global route up to date and
   began again at the engine's detailed routing, from the same database.
-* Run F's engine routed to -12.3 ps of setup, +0.1 ps of hold at FF and
-  2 pins over the slew limit (slew slack -10.5 ps). Its ECO stage X28
-  swapped 12 cells to SLVT (+16.1 ps, 0 slew pins), added 307 delay cells
-  for hold and was routing every signal net again when this record was
-  written. Its figures after the route, its GDS and its sign-off are not
-  part of this record.
+* Run F's engine reached +25.9 ps of setup and +14.3 ps of hold after
+  global routing, and routed to -12.3 ps and +0.1 ps, with 2 pins over the
+  slew limit (slew slack -10.5 ps). Its ECO stage X28 swapped 12 cells to
+  SLVT, which took setup to +16.1 ps and cleared both slew pins, added 307
+  delay cells for hold, routed every signal net again from its guides to 0
+  violations in seven passes, and kept the database::
+
+      [INFO FLW-0986] detailed routing left 0 violations
+      [INFO FLW-0980] after  setup  slow  WNS     30.2 ps  TNS       0.0 ps
+      [INFO FLW-0980] after  hold   fast  WNS     13.0 ps  TNS       0.0 ps
+      [INFO FLW-0992] after: 0 pins over the slew limit, 0 over the capacitance limit, worst slew slack 33.9 ps
+      [INFO FLW-0990] ECO done in 62.8 minutes: 307 delay cells, 312 cells added, 5 resized, 12 swapped, 544 nets changed, 30064 routed again
+
+* Run F's sign-off gives SIGNOFF PASS at both levels (S39 and S40)::
+
+      SIGNOFF PASS pqe_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+      SIGNOFF PASS pqe_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+  Its flat timing passes in both modes at both corners (setup +10.4 ps at
+  SS, hold +4.9 ps at FF), and so do its hand-off check, both scan
+  simulations, the SLVT share, idle power, the floorplan check and the
+  four-state check. The second ``make signoff`` of run F exited 0 at 06:29.
 
 Figures of runs E and F
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,26 +419,30 @@ Figures of runs E and F
      - X26: 241 delay cells, every signal net routed again to 0
        violations; kept at +18.4 ps, +12.4 ps and 20.4 ps of slew slack, in
        51.9 min
-     - X28: 12 SLVT swaps (+16.1 ps), 307 delay cells, every signal net routed again; not finished at this record
+     - X28: 12 SLVT swaps (+16.1 ps), 307 delay cells, every signal net
+       routed again to 0 violations; kept at +30.2 ps, +13.0 ps and 33.9 ps
+       of slew slack, in 62.8 min
    * - sign-off
      - slice S37: SIGNOFF PASS; engine S38: SIGNOFF PASS
-     - not reached at this record
+     - slice S39: SIGNOFF PASS; engine S40: SIGNOFF PASS
    * - engine clock slew at TT
      - 57.58 ps (limit 60)
-     - not reached
+     - 56.00 ps (limit 60)
    * - flat timing: setup at SS, hold at FF
      - +11.5 ps, +2.6 ps, pass
-     - not reached
+     - +10.4 ps, +4.9 ps, pass
 
 The slices part only in detailed routing, and end 1.1 ps of setup and 2.1
-ps of hold apart. The engines reach +25.1 and +25.9 ps after global routing and routed to +7.8 and -12.3 ps, 20.1 ps apart.
+ps of hold apart. The engines reach +25.1 and +25.9 ps after global routing
+and route to +7.8 and -12.3 ps, 20.1 ps apart. Both engines needed their
+ECO stage, which kept them at +18.4 and +30.2 ps.
 
 What was not run
 ----------------
 
-Run D's engine sign-off and some of the project's own checks were still
-running at the time of this record. Neither rule of commits 59130ec
-and c7ced5a has been through a clean run, and no engine has been routed
-with either: runs CK2 and CK4 start from run C's slice placement, and CK3
-stops at the engine's global route. CK2 had a full slice sign-off (S32);
-CK4 had only ``clocks``, ``slack`` and ``electrical`` (S34).
+Run D's engine sign-off was ended with the session in which it ran, and
+left no report. Runs CK2 to CK4 were rebuilds from run C's databases, not
+clean runs, and were not signed off in full. In the third attempt, run F's
+first engine route was ended by the out-of-memory killer and started again
+from the same database, as described above. Both runs of every attempt
+were made on this machine, and none on a second machine.

@@ -295,10 +295,12 @@ attempt. Hold at FF fell from +14.8 and +14.3 ps to +2.9 and +0.1 ps. Both
 ECO stages took the edit path: run E's on its slew slack of 4.3 ps, under
 the stage's 5 ps guard, and run F's on its setup and on 2 slew pins, which
 12 SLVT swaps cleared. Each then added delay cells for hold and routed
-every signal net again (X26 and X28). Run F's ECO stage was still
-routing when this record was written.
+every signal net again from its guides, to 0 violations, and kept the
+database at +18.4 ps (X26) and +30.2 ps (X28) of setup, with +12.4 and
++13.0 ps of hold at FF. Both runs then gave SIGNOFF PASS at both levels,
+with flat timing passing (``runs/release_1.4.rst``).
 
 The engine therefore still reaches its ECO stage without a guard band
 larger than its swing. The ECO stage has now routed every net to 0
-violations in each of its finished runs since commit 19f9af0 (X20, X24
-and X26).
+violations in each of its runs since commit 19f9af0 (X20, X24, X26 and
+X28).

@@ -1117,9 +1117,51 @@ parasitics, are in ``runs/signoff.csv``.
      - 0
      -
      - ``runs/release_1.4.rst``
+   * - E22
+     - ``pqe_engine``, release 1.4 run F, from R19's views; its first
+       detailed route ended by the out-of-memory killer and started again
+     - detailed routing, ECO X28, fill and GDS
+     - +25.9 at global route, -12.3 routed
+     - -12.3 routed
+     - +14.3 at global route, +0.1 routed
+     - 0
+     - 0
+     - 29,368 at global route
+     - ``runs/release_1.4.rst``
+   * - X28
+     - ECO on E22, every signal net routed again from its guides
+     - accepted (FLW-0990)
+     - -12.3 before, +16.1 after 12 swaps, +30.2 after the route
+     - -12.3 before, 0 after
+     - +0.1 before, +13.0 after
+     - 0
+     - 0 (11,222, 1,683, 1,132, 55, 1, 1, 0 over seven passes)
+     - 12 swaps, 307 delay cells, 544 nets changed, 30,064 routed again;
+       62.8 min
+     - ``runs/release_1.4.rst``
+   * - S39
+     - slice sign-off of run F (``make signoff``, commit 72c92db) on R19
+     - SIGNOFF PASS: 26 passed
+     - +10.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     -
+     - ``runs/release_1.4.rst``
+   * - S40
+     - engine sign-off of run F on E22 after X28
+     - SIGNOFF PASS: 28 passed
+     - +30.2
+     - 0
+     - +13.0
+     - 0
+     - 0
+     -
+     - ``runs/release_1.4.rst``
 
-The bench figures come from the bench runs of sign-off S24 and S25 (and S22
-and S23 before them) at a probe queue depth of 64: 5,178 probes per thousand
+The bench figures come from the bench runs of sign-off S37 and S38 (and
+S22 to S25 before them) at a probe queue depth of 64: 5,178 probes per thousand
 cycles sustained, 3,324 over the whole search, and 7 cycles for every parent
 lookup. At a depth of 32 (run LK3) the same workload gave 5,166. Runs B1 and
 B2, on the RTL before the level turnaround change, gave 5,181 and 5,192.

@@ -12,7 +12,10 @@ seven SRAM macros.
 Release 1.4 was built by `make signoff` from two clean checkouts of commit
 c3670ec on this machine, at 8 and 7 threads (runs E and F,
 `runs/release_1.4.rst`). Both clones were moved to commit 72c92db, which
-only empties `signoff/pending`, before their sign-off stages. Run E gives SIGNOFF PASS at `pqe_slice` (S37) and `pqe_engine` (S38), and flat timing across both levels and the project's own checks pass in the same run. Run F had routed both levels and was in its engine's ECO stage at this record, so release 1.4 is not yet shown from two checkouts, and release 1.3 stays the last release.
+only empties `signoff/pending`, before their sign-off stages. Both runs
+give SIGNOFF PASS at `pqe_slice` and `pqe_engine` (S37 and S38 in run E, S39
+and S40 in run F), and flat timing across both levels and the project's own
+checks pass in both. The figures below come from run E.
 Both levels are routed at full size at 1.0 GHz, with scan chains at both
 levels, and the engine die is 347.76 x 602.64 um (0.2096 mm2), derived in
 the specification. The runs are in `runs/runs.rst`.
@@ -72,7 +75,7 @@ the kit gives those macros a typical view only.
 | 1.3 | b2f632f | SIGNOFF PASS (S24) | SIGNOFF PASS (S25), with the pending list emptied (6c4b411) | pass | `runs/release_1.3.rst` |
 | 1.4 runs A and B | e547611 | A: not run; B: SIGNOFF FAIL (S28), clock slew at TT on 1 pin | not reached: A's ECO stage stalled at 5,326 routing violations, B's was stopped for memory | not run | `runs/release_1.4.rst` |
 | 1.4 runs C and D | e1e0ca0 | C: SIGNOFF OPEN (S29), clock slew at TT on 4 pins; D: SIGNOFF OPEN (S33), clock slew at TT on 4 pins | C: SIGNOFF OPEN (S30), only the slice's verdict open; D: ECO stage kept at +26.2 ps (X24), sign-off not recorded | C: pass; D: pass | `runs/release_1.4.rst` |
-| 1.4 runs E and F | c3670ec, signed off at 72c92db | E: SIGNOFF PASS (S37); F: routed, kept as routed; sign-off not reached | E: SIGNOFF PASS (S38); F: in its ECO stage | E: pass; F: not reached | `runs/release_1.4.rst` |
+| 1.4 runs E and F | c3670ec, signed off at 72c92db | E: SIGNOFF PASS (S37); F: SIGNOFF PASS (S39) | E: SIGNOFF PASS (S38); F: SIGNOFF PASS (S40) | E: pass; F: pass | `runs/release_1.4.rst` |
 
 Between releases 1.0 and 1.1, slice layout R10 and engine layout E13b were
 built stage by stage with the flow of release 1.1, and gave SIGNOFF PASS at
@@ -86,8 +89,9 @@ checks, and what has not been run.
 - The slice's port skew at SS is 47.0 ps in run E (S37) and 46.4 ps in run
   F, against the limit of 50, on `fetch_req_vertex[12]`. It was 24.1 ps in
   release 1.3, before the clock tree's outlier rules.
-- The engine's clock slew at TT is 57.6 ps in run E (S38) against the limit
-  of 60, on `u_crossbar.g_input[4].read_select[2]`. It was 46.1 ps in
+- The engine's clock slew at TT is 57.6 ps in run E (S38) and 56.0 ps in
+  run F (S40) against the limit of 60, on
+  `u_crossbar.g_input[4].read_select[2]`. It was 46.1 ps in
   release 1.3.
 - The engine's setup falls by 17 to 49 ps from global route to the routed
   database (runs C to F), more than its room, so every full run so far has
