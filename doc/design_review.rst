@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was found later by
-reading the plan. Each row gives the failing case, its severity, the fix that
+reading the plan and by simulation. Each row gives the failing case, its severity, the fix that
 the plan and this specification now carry, and the test or run that covers
 it. Bench runs are named by their plusargs.
 
@@ -86,3 +86,8 @@ it. Bench runs are named by their plusargs.
      - medium
      - ``SOURCE`` and ``TARGET`` are copied when a start is accepted, and the seeds come from the copies.
      - bench run ``test=operand_write``
+   * - S5
+     - After a core reset the core takes a waiting request only once it is ready, at an edge that is asynchronous to ``reg_clk``. A register reset that clears the held address, write data and direction at that moment lets the core sample a mix of old and cleared bits, so a write of ``SOURCE`` = 1 can be performed as a start.
+     - high
+     - The held address, write data and direction have no reset and change only as the next request rises.
+     - the register block's assertion ``a_held_access_stable`` in every bench run; bench run ``test=min_reset`` (register reset while the core takes a write in its first cycles after a core reset)

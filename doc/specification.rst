@@ -385,11 +385,16 @@ cycles after its release, and while ``test_mode`` is 1.
 
 ``reg_clk`` and ``core_clk`` meet only in the register block. The access
 crosses by a request and acknowledge pair, each through a two-flop
-synchronizer, with address, write data and direction held in ``reg_clk``
-registers while the request is high, and read data held in ``core_clk``
-registers while the acknowledge is high. A core-ready level, low while the
-core is in reset and for 16 cycles after, crosses to ``reg_clk`` through
-its own synchronizer.
+synchronizer. Read data is held in ``core_clk`` registers while the
+acknowledge is high. Address, write data and direction are loaded into
+``reg_clk`` registers as the request rises. These registers have no reset
+and change only as the next request rises, which the register side allows
+only while its synchronized acknowledge is low. A register reset therefore
+cannot change them while the core may still take the request. The
+synchronized core reset crosses to ``reg_clk`` through its own
+synchronizer, and the register side drops an access only while that copy
+shows the core in reset. The core takes a request only from 16 cycles after
+its reset is released, so a request raised earlier waits until then.
 
 Reset tests
 ~~~~~~~~~~~
@@ -444,6 +449,14 @@ minimum-length cases, a sweep of each reset over every cycle of a transfer
    * - register reset in each cycle of a transfer
      - ``reg_reset`` 8 (writes of ``SOURCE`` and starts, in steps of about half a ``reg_clk`` cycle until ``reg_ack`` rises), ``min_reset`` 9 (sweep: reads of ``SOURCE``, writes of ``TARGET`` and starts, each ``core_clk`` cycle for 60 cycles from the request)
      - an acknowledged write took effect, any other at most once; no ``start_error``; the first access after the release sees the final outcome
+   * - register reset while the core takes an access in its first cycles after a core reset
+     - ``min_reset`` 9 (writes of ``SOURCE`` = 1 raised 9 to 11.6 ``core_clk`` cycles after the core reset's release, with the register reset from 11 to 31.7 cycles after it, in steps of 0.53)
+     - the write takes effect as written or not at all (``SOURCE`` reads 1 or 0); no query starts; ``TARGET`` and ``LOOKUP_CYCLES`` keep their reset values
+
+In every bench run, the register block's assertion ``a_held_access_stable``
+requires the held address, write data and direction to stay unchanged while
+the core may still take the request: from the rise of the request until the
+core's acknowledge, and while the core's synchronized request is high.
 
 Power-up from an unknown state, with both resets at their minimum lengths, is
 covered by the four-state reset check on the gate netlist

@@ -74,6 +74,7 @@ module pqe_register_block
   logic core_acknowledge;
   logic [31:0] core_rdata;
   logic hold_status_write;
+  logic load_access;
 
   // the synchronized core reset crosses as the core-up level, and an access is dropped only while it is low
   pqe_sync #(
@@ -86,14 +87,22 @@ module pqe_register_block
   );
 
   assign hold_status_write = hold_write && (hold_addr == ADDRESS_STATUS);
+  assign load_access = (port_state == PORT_IDLE) && reg_req && (settle == 2'd3) && core_up_seen && !acknowledge_seen;
+
+  // The held access has no reset. It changes only as the next request rises, so a register
+  // reset cannot change it while the core may still take the request that it belongs to.
+  always_ff @(posedge reg_clock) begin
+    if (reg_reset_n && load_access) begin
+      hold_write <= reg_write;
+      hold_addr <= reg_addr;
+      hold_wdata <= reg_wdata;
+    end
+  end
 
   always_ff @(posedge reg_clock) begin
     if (!reg_reset_n) begin
       port_state <= PORT_IDLE;
       request <= 1'b0;
-      hold_write <= 1'b0;
-      hold_addr <= '0;
-      hold_wdata <= '0;
       settle <= '0;
       access_dropped <= 1'b0;
       reg_ack <= 1'b0;
@@ -106,18 +115,13 @@ module pqe_register_block
 
       case (port_state)
         PORT_IDLE: begin
-          if (reg_req && settle == 2'd3) begin
-            if (!core_up_seen) begin
-              reg_rdata <= '0;
-              access_dropped <= 1'b1;
-              port_state <= PORT_RESPOND;
-            end else if (!acknowledge_seen) begin
-              request <= 1'b1;
-              hold_write <= reg_write;
-              hold_addr <= reg_addr;
-              hold_wdata <= reg_wdata;
-              port_state <= PORT_WAIT;
-            end
+          if (reg_req && settle == 2'd3 && !core_up_seen) begin
+            reg_rdata <= '0;
+            access_dropped <= 1'b1;
+            port_state <= PORT_RESPOND;
+          end else if (load_access) begin
+            request <= 1'b1;
+            port_state <= PORT_WAIT;
           end
         end
 
@@ -290,5 +294,28 @@ module pqe_register_block
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // state is arbitrary until the first reset of each domain, so the check waits for both
+  logic reg_reset_seen = 1'b0;
+  logic core_reset_seen = 1'b0;
+
+  always_ff @(posedge reg_clock) begin
+    if (!reg_reset_n) begin
+      reg_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  // the core may take the held access from the rise of the request until its acknowledge,
+  // and while its synchronized request is high
+  a_held_access_stable: assert property (@(posedge reg_clock) disable iff (!reg_reset_seen || !core_reset_seen)
+    ((request && !core_acknowledge) || request_seen) |=> $stable({hold_write, hold_addr, hold_wdata}));
+`endif
 
 endmodule

@@ -52,12 +52,12 @@ reason = "the four-phase request and acknowledge each cross through a two-flop s
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset_sync.reset_out_n"]
-reason = "the core-ready level, low while the core is in reset, crosses to reg_clk through its own two-flop synchronizer"
+reason = "the synchronized core reset crosses to reg_clk through its own two-flop synchronizer, and the register side uses it only to drop an access while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_block.hold_wdata", "u_register_block.hold_addr", "u_register_block.hold_write"]
-reason = "address, write data and direction are held in reg_clk registers while the request is high, and the core reads them only after its synchronized request"
+reason = "address, write data and direction are loaded into reg_clk registers without reset as the request rises and change only with the next request, after the synchronized acknowledge has fallen; the core reads them only after its synchronized request"
 
 [[crossing]]
 scheme = "qualified"

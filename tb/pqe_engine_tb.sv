@@ -1657,6 +1657,33 @@ module pqe_engine_tb;
         bench_check(status[9] == 0, $sformatf("write %0d cycles after the core reset release was dropped", offset));
     end
 
+    // a write in the first cycles after a core reset, with a register reset that lands
+    // while the core takes it: the write takes effect as written or not at all
+    for (int k = 0; k < 40; k++) begin
+      reg_write_checked(REG_STATUS, STATUS_CLEAR_FLAGS);
+      core_reset(CORE_RESET_MIN);
+      fork
+        begin
+          #((9.0 + 0.37 * (k % 8)) * core_period_ns);
+          reg_access(1, REG_SOURCE, 32'h1, data, completed);
+        end
+        begin
+          #((11.0 + 0.53 * k) * core_period_ns);
+          reg_reset(REG_RESET_MIN);
+        end
+      join
+      wait_core_ready();
+      reg_read_checked(REG_STATUS, status);
+      bench_check(status[8:0] == 0,
+                  $sformatf("write of SOURCE under a register reset, case %0d: STATUS %h", k, status));
+      reg_read_checked(REG_SOURCE, data);
+      bench_check(data == 0 || data == 1,
+                  $sformatf("write of SOURCE = 1 under a register reset, case %0d: SOURCE %h", k, data));
+      expect_register(REG_TARGET, 0, $sformatf("TARGET after a write of SOURCE under a register reset, case %0d", k));
+      expect_register(REG_LOOKUP_CYCLES, LOOKUP_CLEARED,
+                      $sformatf("LOOKUP_CYCLES after a write of SOURCE under a register reset, case %0d", k));
+    end
+
     pick_long_pair(s, t, 4);
     run_query(s, t);
   endtask
