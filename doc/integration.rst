@@ -179,18 +179,20 @@ opens. The fetch unit is reset with ``core_rst_n``.
 Reset           Minimum low time               Alone, it clears
 ==============  =============================  ================================
 ``core_rst_n``  40 ``core_clk`` cycles, with   the query, the result registers,
-                ``reg_clk`` running            ``SOURCE``, ``TARGET``,
-                                               ``LOOKUP_CYCLES``, all slices
+                ``reg_clk`` running            ``start_error``, ``SOURCE``,
+                                               ``TARGET``, ``LOOKUP_CYCLES``,
+                                               all slices
 ``reg_rst_n``   8 ``reg_clk`` cycles, with     the register port handshake,
                 ``core_clk`` running           ``access_dropped``
 ==============  =============================  ================================
 
-During a core reset the register port stays live, and an open access is
-acknowledged with data 0 and sets ``access_dropped``. The core accepts
-accesses again 16 ``core_clk`` cycles after ``core_rst_n`` rises. A
-register reset leaves a running query undisturbed, and the controller must
-hold ``reg_req`` low while ``reg_rst_n`` is low (the Engine interface,
-section Resets).
+During a core reset the register port stays live. An open access that the
+core has not served is acknowledged with data 0 and sets
+``access_dropped``. An access that starts 16 or more ``core_clk`` cycles
+after ``core_rst_n`` rises is served, and one that starts after the release
+but earlier is served or dropped. A register reset leaves a running query
+undisturbed, and the controller must hold ``reg_req`` low while
+``reg_rst_n`` is low (the Engine interface, section Resets).
 
 Power
 -----

@@ -70,7 +70,7 @@ Ports
      - 256
      - in
      - ``core_clk``
-     - bits ``32s+31:32s`` for slice ``s``: neighbor in ``[14:0]``, empty list in ``[30]``, last in ``[31]``
+     - bits ``32s+31:32s`` for slice ``s``: neighbor in ``[14:0]``, empty list in ``[30]``, last in ``[31]``; bits 29:15 are ignored
    * - ``reg_req``
      - 1
      - in
@@ -141,8 +141,8 @@ for each link. A neighbor may appear more than once in a list, and a list
 may name the requested vertex itself.
 
 ``fetch_req_valid`` and ``fetch_rsp_ready`` are low whenever the engine is
-not busy and while the core is in reset. The fetch unit is reset with
-``core_rst_n``.
+not busy and from the eighth ``core_clk`` cycle of a core reset. The fetch
+unit is reset with ``core_rst_n``.
 
 Register port
 -------------
@@ -152,8 +152,9 @@ An access is a four-phase handshake. The controller sets ``reg_write``,
 them until it sees ``reg_ack`` high. The engine raises ``reg_ack`` when the
 access is done, with the read data on ``reg_rdata``. The controller then
 drops ``reg_req``, and the engine drops ``reg_ack``. A new access may begin
-once ``reg_ack`` is low. Every access crosses to ``core_clk`` and back, so
-it takes about seven ``reg_clk`` cycles.
+once ``reg_ack`` is low. Every access crosses to ``core_clk`` and back.
+Outside resets, ``reg_ack`` rises within 6 ``reg_clk`` cycles of
+``reg_req``.
 
 Reads of undefined addresses return 0. Writes to them and to read-only
 registers are ignored. Fields not shown read as 0.
@@ -175,7 +176,7 @@ registers are ignored. Fields not shown read as 0.
      - bit 0 ``start``, bit 1 ``abort``; reads as 0
    * - 0x002
      - ``STATUS``
-     - RO, W1C
+     - bits 8 and 9 W1C, the other bits RO
      - bit 0 ``busy``; bits 3:1 ``result``; bit 8 ``start_error``; bit 9 ``access_dropped``
    * - 0x003
      - ``SOURCE``
@@ -188,7 +189,7 @@ registers are ignored. Fields not shown read as 0.
    * - 0x005
      - ``HOPS``
      - RO
-     - bits 6:0 hops of the last path; bits 22:16 forward levels; bits 30:24 reverse levels
+     - bits 22:16 and 30:24 the levels done on the forward and the reverse side, bits 6:0 their sum, which after a path is its hop count
    * - 0x006
      - ``LOOKUP_CYCLES``
      - RO, W clears
@@ -196,11 +197,11 @@ registers are ignored. Fields not shown read as 0.
    * - 0x008
      - ``SEARCH_PROBES``
      - RO
-     - probes of the last query's search
+     - probes of the last query's search, which are its neighbor words other than empty-list words (the seeds are not counted)
    * - 0x009
      - ``SEARCH_CYCLES``
      - RO
-     - cycles from the first seed to the last level done of the last query
+     - cycles from the first seed to the last level done of the last query, or to the last seed's done when no level is expanded
    * - 0x00A
      - ``SUSTAINED_PROBES``
      - RO
@@ -244,6 +245,7 @@ The result codes are:
 ``result``, ``HOPS``, ``PATH`` and the four counters are written when a query
 ends and keep their values until the next query ends. Their values are
 undefined while ``busy`` is 1. ``PATH`` entries above ``HOPS`` are undefined.
+After ``aborted``, ``HOPS``, ``PATH`` and the four counters are undefined.
 
 Query
 -----
@@ -305,7 +307,8 @@ A level's rate is its probes (neighbor words other than empty-list words)
 divided by the cycles from its first probe to its level done. The
 sustained rate is ``SUSTAINED_PROBES`` divided by ``SUSTAINED_CYCLES``, over
 the levels of at least 1,024 probes. The engine sustains at least 4 probes
-a cycle on randomly numbered random graphs, with the fetch unit ready on
+a cycle on randomly numbered random graphs with out-degree uniform from 12
+to 16 and a fetch latency of 8 to 32 cycles, with the fetch unit ready on
 every cycle.
 
 Resets
@@ -325,7 +328,7 @@ edges.
      - The other domain
    * - ``core_rst_n``
      - 40 ``core_clk`` cycles, with ``reg_clk`` running
-     - the query, the result registers, ``SOURCE``, ``TARGET``, ``LOOKUP_CYCLES``, all slices
+     - the query, the result registers, ``start_error``, ``SOURCE``, ``TARGET``, ``LOOKUP_CYCLES``, all slices
      - keeps running; an open access ends as below
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles, with ``core_clk`` running
@@ -335,9 +338,11 @@ edges.
 The core domain needs 2 cycles to take the reset in and 3 more to reach
 every slice through the clock gate and the slice's reset register, and the
 register side needs up to 4 ``reg_clk`` cycles (20 ns) to see that the core
-is in reset. The minimum core reset covers both with margin. The core
-accepts its first access 16 ``core_clk`` cycles after ``core_rst_n`` rises,
-and a start accepted then runs normally.
+is in reset. The minimum core reset covers both with margin. A core reset
+sets ``result``, ``HOPS``, ``PATH`` and the four counters to 0. An access
+that starts 16 or more ``core_clk`` cycles after ``core_rst_n`` rises is
+served, and a start served then runs normally. One that starts after the
+release but earlier is served or dropped.
 
 While the core is in reset, the register port stays live. An access that
 the core has not yet served when it enters reset, or that arrives while it
@@ -345,17 +350,22 @@ is in reset, is acknowledged with read data 0 and without effect, and sets
 ``access_dropped``. An access that the core served before its reset
 reached the register side (up to 4 ``reg_clk`` cycles) is acknowledged
 normally. A write whose acknowledge the controller has seen took
-effect exactly once. Read data is held in a ``reg_clk`` register from
-before ``reg_ack`` rises until ``reg_ack`` falls, so a core reset cannot
-change it.
+effect exactly once. A dropped read returns 0 in every bit,
+``access_dropped`` included, and the next read of ``STATUS`` shows it. Read
+data is held in a ``reg_clk`` register from before ``reg_ack`` rises until
+``reg_ack`` falls, so a core reset cannot change it.
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low and ``reg_req`` is ignored.
+From the third rising ``reg_clk`` edge after ``reg_rst_n`` falls until it
+rises, ``reg_ack`` is low and ``reg_req`` is ignored.
 The controller must drop ``reg_req`` when ``reg_rst_n`` falls and keep it
 low until ``reg_rst_n`` rises. An access interrupted by a register reset
-may or may not have taken effect, and the controller must read back what it
-needs to know. The first access may start in the first ``reg_clk`` cycle
-after ``reg_rst_n`` rises. It is acknowledged once the engine has finished
-the interrupted access, within 12 ``reg_clk`` cycles.
+has taken effect as written or not at all, and the controller must read
+back what it needs to know. The first access may start in the first
+``reg_clk`` cycle after ``reg_rst_n`` rises. If it starts in the first 5
+``reg_clk`` cycles while the core is in reset, it is dropped or served, and
+``access_dropped`` tells which. It is acknowledged once the engine has
+finished the interrupted access, within 12 ``reg_clk`` cycles, also while
+the core is in reset.
 
 Modes
 -----

@@ -281,9 +281,12 @@ a single query whose only large level is just over 1,024 probes can fall
 below 4 (3.98 in one of the 47 such queries), so the target holds for the
 rate over a workload, not for every query.
 
-The RTL meets the budget. On a chain, where every level holds one list, the
-first fetch request of a level follows the last neighbor word of the level
-before by 24 cycles, at fetch latencies of 5 and 6 (bench test ``lookup``).
+The RTL meets the budget on a chain, one list a level. There the turnaround
+is 24 cycles at fetch latencies of 5 and 6 (bench test ``lookup``), counted
+from the rising edge that transfers the last neighbor word to the first
+rising edge at which the next request is valid. When two lists of a level
+finish together on two links, the end-of-level markers of two slices meet in
+the crossbar and the turnaround is 25 cycles.
 Fetch control sends a word that finds its neighbor buffer empty straight to
 the crossbar and sends its first marker in the cycle that finds the level
 drained. Slice control reports level done in the cycle that the eighth

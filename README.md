@@ -47,7 +47,7 @@ flat timing and the project's own checks in the same run
 | Clock slew | <= 60 ps at TT | slice 30.0 ps; engine 57.6 ps | S37, S38 |
 | Pin slew | <= 320 ps at SS | slice 272.6 ps; engine 299.6 ps, at most | S37, S38 |
 | Sustained probe rate | >= 4 probes a cycle | 5.178 (whole search 3.324) | bench `test=workload` in S37 and S38 |
-| Level turnaround | 24 cycles plus the fetch latency | 24 | bench `test=lookup` in S37 and S38 |
+| Level turnaround, on a chain, one list a level | 24 cycles plus the fetch latency | 24, from the edge that transfers the last neighbor word to the first edge with the next request valid | bench `test=lookup` in S37 and S38 |
 | Parent lookup | <= 8 cycles, same for every slice | 7 in every slice, on RTL and netlist | S37, S38 |
 | SLVT share | <= 35% of cells | slice 9.2%, engine 4.1% | `make vt-share` |
 | Slice utilization | 54% at RTL freeze | 53.2% placed | `make check-floorplan` |
