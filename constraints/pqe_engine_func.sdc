@@ -74,8 +74,8 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # clock crossings
 # core_clk and reg_clk meet only in the register block, where the request,
-# acknowledge and core-ready levels pass two-flop synchronizers and the address,
-# data and direction are held stable while the handshake is open. Every
+# the acknowledge and the synchronized core reset pass two-flop synchronizers and
+# the address, data and direction are held stable while the handshake is open. Every
 # crossing is bounded to one core_clk period instead of being timed.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # the same bound from the register port side into the core
