@@ -299,11 +299,18 @@ module pqe_fetch_control
                 && buffer_count == 3'd0 && credits == CREDIT_BITS'(XBAR_INPUT_DEPTH);
 
 `ifndef SYNTHESIS
-  // state is arbitrary until the first reset, so the checks wait for it
+  // state is arbitrary until a reset has passed the reset pipeline, whose stages
+  // also start arbitrary, so the checks wait for a reset held for four cycles
+  logic [2:0] reset_cycles = '0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset && reset_cycles == 3'd3) begin
       reset_seen <= 1'b1;
     end
   end

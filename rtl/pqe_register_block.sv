@@ -296,18 +296,31 @@ module pqe_register_block
   end
 
 `ifndef SYNTHESIS
-  // state is arbitrary until the first reset of each domain, so the check waits for both
+  // state is arbitrary until a reset of each domain has passed its synchronizer, whose
+  // stages also start arbitrary, so the check waits for each reset held for four cycles
+  logic [2:0] reg_reset_cycles = '0;
+  logic [2:0] core_reset_cycles = '0;
   logic reg_reset_seen = 1'b0;
   logic core_reset_seen = 1'b0;
 
   always_ff @(posedge reg_clock) begin
-    if (!reg_reset_n) begin
+    if (reg_reset_n) begin
+      reg_reset_cycles <= '0;
+    end else if (reg_reset_cycles != 3'd4) begin
+      reg_reset_cycles <= reg_reset_cycles + 1'b1;
+    end
+    if (!reg_reset_n && reg_reset_cycles == 3'd3) begin
       reg_reset_seen <= 1'b1;
     end
   end
 
   always_ff @(posedge core_clock) begin
-    if (!core_reset_n) begin
+    if (core_reset_n) begin
+      core_reset_cycles <= '0;
+    end else if (core_reset_cycles != 3'd4) begin
+      core_reset_cycles <= core_reset_cycles + 1'b1;
+    end
+    if (!core_reset_n && core_reset_cycles == 3'd3) begin
       core_reset_seen <= 1'b1;
     end
   end
