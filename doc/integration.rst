@@ -7,8 +7,8 @@ shortest-path queries over eight fetch links, one for each of its eight
 columns of four, with the spine (crossbar, query control, path walker and
 register block) between them and a control band along the bottom edge. The
 chip places 16 engines, each with its fetch unit beside its two side edges
-and its register port on the management controller. The block is not yet
-signed off (see Known limitations).
+and its register port on the management controller. Release 1.5 is signed
+off at both levels (see Known limitations).
 
 Outline and pins
 ----------------
@@ -93,9 +93,9 @@ Slice budgets
 
 Each slice is signed off alone against port budgets that count from the
 mean clock arrival at its port registers (the specification, section Timing
-budgets). The engine keeps the rest of each path. The figures come from the
-release 1.3 run: the slice's sign-off S24 on layout R13, its timing views,
-and flat timing of layouts R13 and E16.
+budgets). The engine keeps the rest of each path. The figures come from
+release 1.5 run G: the slice's sign-off S43 on layout R20, its timing views,
+and flat timing of layouts R20 and E23.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ and flat timing of layouts R13 and E16.
    * - ``fetch_*`` outputs
      - 150 ps clock to pin (820 ps output delay)
      - 70 ps in the strip, then the link's 400 ps
-     - setup +21.4 ps at SS, hold +28.4 ps at FF, fetch ports group
+     - setup +44.5 ps at SS, hold +45.9 ps at FF, fetch ports group
      - flat timing
    * - ``fetch_*`` inputs
      - 470 ps input delay, -60 ps minimum
@@ -118,23 +118,23 @@ and flat timing of layouts R13 and E16.
    * - every other port
      - 500 ps input and output delay
      - 500 ps
-     - setup +86.5 ps into the slices and +211.8 ps out of them at SS
+     - setup +269.6 ps into the slices and +109.5 ps out of them at SS
      - flat timing, spine to slice and slice to spine groups
    * - insertion to the fetch registers at SS
      - at most 350 ps
      - none
-     - 299.2 to 303.1 ps mean, 315.0 ps at most
+     - 279.6 to 282.4 ps mean, 297.0 ps at most
      - flat timing
    * - port register skew
      - within 50 ps of their mean
      - none
-     - 24.1 ps at SS, none of 224 registers over
-     - S24
+     - 46.5 ps at SS, none of 226 registers over
+     - S43
    * - insertion in the views
      - none
      - the spine is balanced to it
-     - 273.3 ps at SS, 223.4 ps at TT, 198.4 ps at FF
-     - R13's views
+     - 273.3 ps at SS, 223.1 ps at TT, 197.9 ps at FF
+     - R20's views
 
 Clock
 -----
@@ -142,7 +142,7 @@ Clock
 ``core_clk`` enters at the foot of the spine. The slice trunk gate, an
 ICGx5, hangs on the clock port itself, and repeaters at most 100 um apart
 carry its gated clock up the spine's centre line to the trunk root at the
-centre of the four rows (two repeaters over 278 um in run E7). The root
+centre of the four rows. The root
 drives a buffer at the centre of each pair of rows, and each of those a
 buffer at each of its rows, which feeds the two slice clock pins there.
 Those pins lie 70.188 um above each slice's lower edge, symmetric about the
@@ -153,7 +153,9 @@ spine's tree, which stands behind a chain of BUFx24 (SLVT) delay buffers
 that balance the spine's registers with the slices' registers at SS. All
 three gates are open while the engine is busy, during a core reset and for
 16 cycles after, and while ``test_mode`` is 1. ``reg_clk`` has its own tree
-to the register block.
+to the register block, where the held address, write data and direction
+stand behind a clock gate, and the tree balances the other ``reg_clk``
+registers to that branch.
 
 The chip must bring ``core_clk`` at 1.0 GHz and ``reg_clk`` at 200 MHz,
 asynchronous to each other, to the two bottom-edge pins. The engine was
@@ -162,10 +164,10 @@ jitter at the pins must fit within it. The delivered models carry the
 engine's insertion delay with a source latency of 0, and the chip adds its
 own latency and clock driver. From the ``core_clk`` pin to the mean of the
 spine's and the slices' registers the insertion delay is, by flat timing of
-the release 1.3 layouts R13 and E16, 662.9 ps at SS and 445.2 ps at FF,
-and from the ``reg_clk`` pin to the register block 87.2 ps and 54.1 ps. Of
-the path to the slices' registers, their own trees take 273.3 ps at SS and
-198.4 ps at FF (views of layout R13).
+the release 1.5 layouts R20 and E23, 676.8 ps at SS and 454.5 ps at FF,
+and from the ``reg_clk`` pin to the register block 185.7 ps and 109.2 ps.
+Of the path to the slices' registers, their own trees take 273.3 ps at SS
+and 197.9 ps at FF (views of layout R20).
 
 Resets
 ------
@@ -220,20 +222,19 @@ sources, so any drop above them is the chip's own.
 The static drop limit of 3% a rail is shared as 2% for the engine grid and
 1% inside a slice, because the drops of the two levels add. The analysis
 draws each slice's current from the midpoints of its M5 pins, 70.2 um above
-its lower edge. The engine grid drops
-1.06% on VDD and 1.21% on VSS (sign-off S25), and a slice 0.38% on each
-rail (sign-off S24).
+its lower edge. The engine grid drops 1.07% on VDD and 1.21% on VSS
+(sign-off S44), and a slice 0.39% on VDD and 0.38% on VSS (sign-off S43).
 
 Scan
 ----
 
 The engine has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain
 ``2s+k`` runs through one sixteenth of the spine's flops and then through
-chain ``k`` of the two chains of slice ``s``. The chains hold
-2,378 or 2,379 flops at the engine (347 or 348 of the spine's and
-2,031 of the slice's), and each slice chain 2,031 (``make scan-sim-engine``
-on layout E16). The scan flops have only an inverted output, so a chain inverts at
-every flop.
+chain ``k`` of the two chains of slice ``s``. The chains hold 2,391 to
+2,393 flops at the engine (347 or 348 of the spine's and 2,044 or 2,045 of
+the slice's), and the slice's two chains 2,044 and 2,045
+(``make scan-sim-engine`` on layout E23). The scan flops have only an
+inverted output, so a chain inverts at every flop.
 
 In shift both clock ports carry the tester's 100 MHz shift clock, rising
 together at the pins. ``test_mode`` is 1 through all scan testing, which
@@ -246,9 +247,9 @@ reaches its own.
 
 The chain order must meet three rules. Every chain starts in the
 ``core_clk`` domain at its ``scan_in`` port, the register block's
-``reg_clk`` flops (75 in run E7) come last, and no domain's part of a chain
-ends on a synchronizer's flop. The layout of run E7 meets them: chain 15
-passes through two lockup latches, into and out of the ``reg_clk`` flops.
+``reg_clk`` flops (75 in layout E23) come last, and no domain's part of a
+chain ends on a synchronizer's flop. The layout E23 meets them, with two
+lockup latches in all, into and out of the ``reg_clk`` flops.
 
 Routing layers
 --------------
@@ -338,26 +339,25 @@ views. ``make handoff-check-selftest`` applies the cases in
 and an OBS shrunk, and one clock-to-output scaled by 5%), and passes only if
 each fails for its stated reason.
 
-In release 1.3 (layouts R13 and E16) the abstract passes, and the Liberty
-agrees with flat timing at every figure within 1%, worst 1.1 ps and 0.65%
-(``reg_rdata[7]`` at FF).
+In release 1.5 (layouts R20 and E23) the abstract passes, and the Liberty
+agrees with flat timing at every figure within 1%, worst 1.0 ps and 0.60%
+(``reg_rdata[19]`` at FF).
 
 ==========  =====  ===========================  ===========================
 Ports       Count  SS, worst ps and worst %     FF, worst ps and worst %
 ==========  =====  ===========================  ===========================
-fetch_req   144    -0.6 ps, 0.08%               -0.6 ps, 0.13%
-fetch_rsp   152    -0.6 ps, 0.07%               -0.6 ps, 0.11%
-reg         63     -0.8 ps, 0.35%               -0.8 ps, 0.65%
-scan        32     -1.1 ps, 0.09%               -1.1 ps, 0.15%
+fetch_req   144    -0.6 ps, 0.07%               -0.6 ps, 0.11%
+fetch_rsp   152    -0.4 ps, 0.05%               -0.4 ps, 0.08%
+reg         63     -1.0 ps, 0.34%               -1.0 ps, 0.60%
+scan        32     -1.0 ps, 0.09%               -1.0 ps, 0.14%
 ==========  =====  ===========================  ===========================
 
 The model is earlier than flat timing at every output. Its output table is
 the driver's own load axis, so it leaves out the resistance of the net from
 the output buffer to the pin, and the error follows that resistance times
-the external load. The register port's nets are the longest (715 ohm on
-``reg_ack``, against 130 ohm on ``fetch_req_vertex[82]``), and its
-clock-to-output the shortest (115 to 250 ps), so the error in percent is
-largest there. It is optimistic for the chip's setup.
+the external load. The register port's nets are the longest and its
+clock-to-output the shortest, so the error in percent is largest there. It
+is optimistic for the chip's setup.
 
 Known limitations
 -----------------
@@ -368,8 +368,13 @@ cell, and every figure that rests on them is an estimate, the slice's models
 at SS and FF included. The kit has no layout for the register file macro,
 which the GDS leaves as an empty cell.
 
-The block is signed off. Release 1.3 gives SIGNOFF PASS at the slice (S24
-on layout R13) and at the engine (S25 on layout E16), and flat timing of the
-same layouts passes in both modes at SS and FF (``runs/release_1.3.rst``).
-The thinnest margins are the slice's hold at FF, +5.4 ps alone and +8.7 ps
-in flat timing, and setup at SS, +10.7 ps in the slice and in flat timing.
+The block is signed off. Release 1.5 gives SIGNOFF PASS at the slice (S43
+on layout R20) and at the engine (S44 on layout E23), run at commit 240151a
+on the databases that ``make signoff`` built at commit 6e22d81, whose
+engine sign-off (S42) had failed only on an assertion guard that 240151a
+corrects without changing either netlist. Flat timing of the same layouts
+passes in both modes at SS and FF (``runs/release_1.5.rst``). The thinnest
+margins are the slice's hold at FF, +4.8 ps alone and in flat timing, its
+setup at SS, +11.9 ps alone and in flat timing, its port register skew at
+SS, 46.5 ps against 50, and the engine's clock slew at TT, 53.6 ps against
+60.

@@ -1159,9 +1159,94 @@ parasitics, are in ``runs/signoff.csv``.
      - 0
      -
      - ``runs/release_1.4.rst``
+   * - R20
+     - ``pqe_slice``, release 1.5 run G, 12 threads (built at 0f823d7,
+       whose slice inputs equal those of 6e22d81)
+     - detailed routing, ECO X29, fill and GDS
+     - +13.7 at global route, +11.9 routed and in S41
+     - 0
+     - +9.6 at global route, +4.8 routed and in S41
+     - 0
+     - 0
+     - 23,841 at global route
+     - ``runs/release_1.5.rst``
+   * - X29
+     - ECO on R20
+     - database kept as routed (FLW-0981)
+     - +11.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - no change
+     - ``runs/release_1.5.rst``
+   * - E23
+     - ``pqe_engine``, release 1.5 run G (6e22d81), from R20's views
+     - detailed routing, ECO X30, fill and GDS
+     - +26.0 at global route, +20.9 routed
+     - 0
+     - +14.9 at global route, -1.7 routed
+     - 0
+     - 0
+     - 29,066 at global route
+     - ``runs/release_1.5.rst``
+   * - X30
+     - ECO on E23, every signal net routed again from its guides
+     - accepted (FLW-0990)
+     - +20.9 before, +34.0 after the route and in S42
+     - 0
+     - -1.7 before, +12.4 after and in S42
+     - 0
+     - 0 (11,442 after the first pass)
+     - 0 swaps, 164 delay cells, 297 nets changed, 29,877 routed again;
+       29.8 min
+     - ``runs/release_1.5.rst``
+   * - S41
+     - slice sign-off of run G (``make signoff``, commit 6e22d81) on R20
+     - SIGNOFF PASS: 26 passed
+     - +11.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     -
+     - ``runs/release_1.5.rst``
+   * - S42
+     - engine sign-off of run G on E23 after X30
+     - SIGNOFF FAIL: 27 passed, gatesim failed on the synthesized netlist
+       from one random start (an assertion enabled before the reset
+       reached it)
+     - +34.0
+     - 0
+     - +12.4
+     - 0
+     - 0
+     -
+     - ``runs/release_1.5.rst``
+   * - S43
+     - slice sign-off at commit 240151a on R20, the same databases
+     - SIGNOFF PASS: 26 passed
+     - +11.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     -
+     - ``runs/release_1.5.rst``
+   * - S44
+     - engine sign-off at commit 240151a on E23 after X30, the same
+       databases
+     - SIGNOFF PASS: 28 passed
+     - +34.0
+     - 0
+     - +12.4
+     - 0
+     - 0
+     -
+     - ``runs/release_1.5.rst``
 
-The bench figures come from the bench runs of sign-off S37 and S38 (and
-S22 to S25 before them) at a probe queue depth of 64: 5,178 probes per thousand
+The bench figures come from the bench runs of sign-off S43 and S44 (and
+S22 to S25 and S37 to S40 before them) at a probe queue depth of 64: 5,178 probes per thousand
 cycles sustained, 3,324 over the whole search, and 7 cycles for every parent
 lookup. At a depth of 32 (run LK3) the same workload gave 5,166. Runs B1 and
 B2, on the RTL before the level turnaround change, gave 5,181 and 5,192.
