@@ -7,8 +7,8 @@ shortest-path queries over eight fetch links, one for each of its eight
 columns of four, with the spine (crossbar, query control, path walker and
 register block) between them and a control band along the bottom edge. The
 chip places 16 engines, each with its fetch unit beside its two side edges
-and its register port on the management controller. Release 1.5 is signed
-off at both levels (see Known limitations).
+and its register port on the management controller. Release 1.5 passes
+sign-off at both levels on the layouts of run G (see Known limitations).
 
 Outline and pins
 ----------------
@@ -188,13 +188,9 @@ Reset           Minimum low time               Alone, it clears
                 ``core_clk`` running           ``access_dropped``
 ==============  =============================  ================================
 
-During a core reset the register port stays live. An open access that the
-core has not served is acknowledged with data 0 and sets
-``access_dropped``. An access that starts 16 or more ``core_clk`` cycles
-after ``core_rst_n`` rises is served, and one that starts after the release
-but earlier is served or dropped. A register reset leaves a running query
-undisturbed, and the controller must hold ``reg_req`` low while
-``reg_rst_n`` is low (the Engine interface, section Resets).
+During a core reset the register port stays live. The Engine interface,
+section Resets, gives which accesses are served and which are dropped
+around either reset, and what the controller must do.
 
 Power
 -----
@@ -368,13 +364,13 @@ cell, and every figure that rests on them is an estimate, the slice's models
 at SS and FF included. The kit has no layout for the register file macro,
 which the GDS leaves as an empty cell.
 
-The block is signed off. Release 1.5 gives SIGNOFF PASS at the slice (S43
-on layout R20) and at the engine (S44 on layout E23), run at commit 240151a
-on the databases that ``make signoff`` built at commit 6e22d81, whose
-engine sign-off (S42) had failed only on an assertion guard that 240151a
-corrects without changing either netlist. Flat timing of the same layouts
-passes in both modes at SS and FF (``runs/release_1.5.rst``). The thinnest
-margins are the slice's hold at FF, +4.8 ps alone and in flat timing, its
-setup at SS, +11.9 ps alone and in flat timing, its port register skew at
-SS, 46.5 ps against 50, and the engine's clock slew at TT, 53.6 ps against
-60.
+No clean ``make signoff`` run of the delivered commit has passed yet.
+Release 1.5 gives SIGNOFF PASS at the slice (S43 on layout R20) and at the
+engine (S44 on layout E23), run at commit 240151a on the databases that
+``make signoff`` built at commit 6e22d81, whose engine sign-off (S42) had
+failed only on an assertion guard that 240151a corrects without changing
+either netlist. Flat timing of the same layouts passes in both modes at SS
+and FF (``runs/release_1.5.rst``). The thinnest margins are the slice's hold
+at FF, +4.8 ps alone and in flat timing, its setup at SS, +11.9 ps alone and
+in flat timing, its port register skew at SS, 46.5 ps against 50, and the
+engine's clock slew at TT, 53.6 ps against 60.

@@ -80,7 +80,7 @@ the kit gives those macros a typical view only.
 | 1.4 runs A and B | e547611 | A: not run; B: SIGNOFF FAIL (S28), clock slew at TT on 1 pin | not reached: A's ECO stage stalled at 5,326 routing violations, B's was stopped for memory | not run | `runs/release_1.4.rst` |
 | 1.4 runs C and D | e1e0ca0 | C: SIGNOFF OPEN (S29), clock slew at TT on 4 pins; D: SIGNOFF OPEN (S33), clock slew at TT on 4 pins | C: SIGNOFF OPEN (S30), only the slice's verdict open; D: ECO stage kept at +26.2 ps (X24), sign-off not recorded | C: pass; D: pass | `runs/release_1.4.rst` |
 | 1.4 runs E and F | c3670ec, signed off at 72c92db | E: SIGNOFF PASS (S37); F: SIGNOFF PASS (S39) | E: SIGNOFF PASS (S38); F: SIGNOFF PASS (S40) | E: pass; F: pass | `runs/release_1.4.rst` |
-| 1.5 run G | 6e22d81 (slice at 0f823d7, the same slice inputs), signed off at 240151a | SIGNOFF PASS (S41 at 6e22d81, S43 at 240151a) | SIGNOFF FAIL at 6e22d81 (S42, gatesim on one random start); SIGNOFF PASS at 240151a (S44) on the same databases | pass | `runs/release_1.5.rst` |
+| 1.5 run G | 6e22d81 (slice at 0f823d7, the same slice inputs), sign-off command run again at 240151a | SIGNOFF PASS (S41 at 6e22d81, S43 at 240151a) | SIGNOFF FAIL at 6e22d81 (S42, gatesim on one random start); SIGNOFF PASS at 240151a (S44) on the same databases | pass | `runs/release_1.5.rst` |
 
 Between releases 1.0 and 1.1, slice layout R10 and engine layout E13b were
 built stage by stage with the flow of release 1.1, and gave SIGNOFF PASS at
