@@ -284,9 +284,10 @@ rate over a workload, not for every query.
 The RTL meets the budget on a chain, one list a level. There the turnaround
 is 24 cycles at fetch latencies of 5 and 6 (bench test ``lookup``), counted
 from the rising edge that transfers the last neighbor word to the first
-rising edge at which the next request is valid. When two lists of a level
-finish together on two links, the end-of-level markers of two slices meet in
-the crossbar and the turnaround is 25 cycles.
+rising edge at which the next request is valid. When a level holds more
+than one list, the end-of-level markers of several slices can meet in the
+crossbar and the turnaround can be longer. It is not specified for such
+levels.
 Fetch control sends a word that finds its neighbor buffer empty straight to
 the crossbar and sends its first marker in the cycle that finds the level
 drained. Slice control reports level done in the cycle that the eighth

@@ -142,7 +142,7 @@ checks, and what has not been run.
 - The spine synthesizes to about 24,000 cells, against an estimate of 15,000
   in the plan. The locked size limit of the top level is met.
 - The throughput model turns a level around in 26 cycles plus the fetch
-  latency, 2 more than the RTL, so its rates are slightly low
+  latency, 2 more than the RTL on a chain, so its rates are slightly low
   (`runs/level_turnaround.rst`).
 
 ## Layout of the repository
